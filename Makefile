@@ -16,8 +16,8 @@ CHECK_DB ?= $(BUILD_DIR)/placed.odb
 # The key of a stage: the named settings' values, the tool versions and the contents of the files given.
 settings = $(TOOLS) $(foreach name,$(1),$(name)=$(strip $($(name))))
 
-.PHONY: function all synth floorplan global spares stitch place check-floorplan check-floorplan-bad early \
-        picture power-sources ci FORCE
+.PHONY: function all synth floorplan global spares stitch place cts check-floorplan check-floorplan-bad \
+        check-clock check-clock-bad early picture power-sources ci FORCE
 all: place
 
 # SYNTHESIS
@@ -62,24 +62,38 @@ $(STAMPS)/stitch: FORCE $(BUILD_DIR)/spares.odb
 $(STAMPS)/placed: FORCE $(BUILD_DIR)/stitch.odb
 	@flow/stamp.sh $@ "$(call settings,NUM_CORES)" $(STAMPS)/stitch flow/detail.tcl
 
+# CLOCK TREE
+CLOCK_SETTINGS = CLOCK_ROOT_BUFFER CLOCK_HUB_BUFFER CLOCK_TRUNK_BUFFER CLOCK_REPEATER_DISTANCE CLOCK_GATE_CELL \
+    CLOCK_LEAF_BUFFERS CLOCK_MATCH_BUFFER CLOCK_MATCH_STEP CLOCK_MATCH_FIRST_STEP \
+    CLOCK_SETUP_MARGIN CLOCK_HOLD_MARGIN NUM_CORES
+
+$(STAMPS)/cts: FORCE $(BUILD_DIR)/placed.odb
+	@flow/stamp.sh $@ "$(call settings,$(CLOCK_SETTINGS))" $(STAMPS)/placed flow/clock.tcl flow/clock_trunk.tcl \
+	    flow/clock_match.tcl
+
 # Each stage opens the previous stage's database and writes its own.
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
 $(BUILD_DIR)/global.odb: $(STAMPS)/global
 $(BUILD_DIR)/spares.odb: $(STAMPS)/spares
 $(BUILD_DIR)/stitch.odb: $(STAMPS)/stitch
 $(BUILD_DIR)/placed.odb: $(STAMPS)/placed
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts
 $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/global.odb $(BUILD_DIR)/spares.odb $(BUILD_DIR)/stitch.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD) flow/$(basename $(notdir $@)).tcl 2>&1 | tee $(LOGS)/$(basename $(notdir $@)).log
 $(BUILD_DIR)/placed.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD) flow/detail.tcl 2>&1 | tee $(LOGS)/placed.log
+$(BUILD_DIR)/cts.odb:
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	$(OPENROAD) flow/clock.tcl 2>&1 | tee $(LOGS)/cts.log
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 global: $(BUILD_DIR)/global.odb
 spares: $(BUILD_DIR)/spares.odb
 stitch: $(BUILD_DIR)/stitch.odb
 place: $(BUILD_DIR)/placed.odb
+cts: $(BUILD_DIR)/cts.odb
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/floorplan.odb $(CHECK_DB)
@@ -98,6 +112,38 @@ check-floorplan-bad:
 	        --floorplan $$case/design.def --design $$case/design.def > $(LOGS)/check_$$name.log 2>&1; \
 	    test $$? -ne 0 || { echo "$$name: the check passed a bad case"; exit 1; }; \
 	    python3 scripts/expect_failures.py $(LOGS)/check_$$name.log $$case/expected.txt || exit 1; \
+	done
+
+# Insertion at the slow corner and skew at both, over every clk_core and clk_cfg sink, one corner a session.
+CLOCK_CHECK_DB ?= $(BUILD_DIR)/cts.odb
+
+check-clock: $(CLOCK_CHECK_DB)
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	@failed=""; \
+	for corner in slow fast; do \
+	    report=$(BUILD_DIR)/reports/clock_$$corner.rpt; \
+	    rm -f $$report; \
+	    CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$$report $(OPENROAD) scripts/clock_report.tcl \
+	        > $(LOGS)/check_clock_$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	    cat $$report 2>/dev/null || echo "$$corner: no report"; \
+	done; \
+	test -z "$$failed" || { echo "check-clock failed at:$$failed"; exit 1; }
+
+# Each bad case runs on the placed database, which has no tree, and must fail on every line it expects.
+CLOCK_BAD_CASES = $(wildcard tests/cases/clock_bad*)
+
+check-clock-bad: $(BUILD_DIR)/placed.odb
+	@mkdir -p $(LOGS)
+	@for case in $(CLOCK_BAD_CASES); do \
+	    name=$$(basename $$case); \
+	    sdc=$$(if test -f $$case/func.sdc; then echo $$case/func.sdc; else echo $(FLOW_SDC); fi); \
+	    CLOCK_DB=$(BUILD_DIR)/placed.odb CLOCK_CORNER=slow CLOCK_SDC=$$sdc CLOCK_REPORT=$(LOGS)/$$name.rpt \
+	        $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/check_$$name.log 2>&1 \
+	        && { echo "$$name: the check passed a bad case"; exit 1; }; \
+	    while read -r line; do \
+	        grep -qF "FAIL $$line" $(LOGS)/check_$$name.log || { echo "$$name: no failure on $$line"; exit 1; }; \
+	    done < $$case/expected.txt; \
+	    echo "$$name: failed as expected"; \
 	done
 
 early: $(CHECK_DB)

@@ -56,12 +56,12 @@ The plan was reviewed against the requirements before design work started, by wo
      - A trunk from the northwest pin leaves the west tap about 100 ps ahead of channel 1, and the divider branch 150 ps ahead. Both exceed 80 ps of skew.
      - serious
      - Trunk to the core's centre and a balanced H-tree, every tap and the divider branch matched to the latest tap.
-     - Own insertion and skew script after the clock tree. Not yet run: the clock tree belongs to the first full pass.
+     - ``make check-clock`` after the clock tree. Run cts-1, placement parasitics: skew 71.6 ps at SS and 63.3 ps at FF, met. Not yet run on the routed layout.
    * - R10
      - The farthest sinks, about 380 um from the pin, estimate 313 to 362 ps of insertion with the late derate, against a cap of 350 ps.
      - serious
      - LVT BUFx12f or larger on the trunk, M7 for long segments, 200 ps for trunk and H-tree and 100 ps for the leaves.
-     - The same script at the slow corner. Not yet run.
+     - ``make check-clock`` at SS. Run cts-1: 440.6 ps, missed by 91 ps; the plan's clock tree section gives the cause and the next steps.
    * - R11
      - The store row draws 36 mW on 11,172 um2. With one feed point a bump the drop reads about 5.4%.
      - serious

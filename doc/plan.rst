@@ -138,11 +138,49 @@ Scan and spare cells
 Clock tree
 ----------
 
-The clock tree is planned as below and not built yet. clk_core enters at the northwest corner, and the farthest sinks, at the south of channel 1 and in the Gram channel, lie about 380 um away along routes, under a cap of 350 ps of insertion with at most 80 ps of skew.
+clk_core enters at the northwest corner, and the farthest registers, in channel 1 and the Gram channel, lie about 360 um from the pin along routes. The specification caps insertion at 350 ps and skew at 80 ps over every clk_core and clk_cfg register and SRAM clock pin. The tree is built by ``make cts`` and measured by ``make check-clock``.
 
-- A root buffer beside the pin drives a trunk on M6 and M7, at double width and spacing, to the core's centre, then a balanced H-tree to taps at the centres of the west band, the filter, channels 0 and 1, the lanes and the Gram channel.
-- Every tap and the divider branch are matched to the latest tap by wire length and delay buffers before the leaf trees are built below the taps. The SRAM clock pins hang on the register tree.
-- Clock buffers are LVT BUFx12f or larger, with M7 for the long segments. The budget at SS is about 200 ps for the trunk and H-tree and 100 ps for the leaves, which leaves 50 ps.
-- clk_smp gets its own small tree from the west edge.
+Structure
+~~~~~~~~~
 
-Insertion delay at every clk_core and clk_cfg sink at the slow corner, and skew at every corner, will be measured by our own script on the tree and on the final layout.
+- A root buffer (BUFx16f) sits beside the clk_core pin, so that the port's BUFx2 driver sees one short load.
+- The trunk runs east along the north edge and south to a hub (BUFx24) at the core centre, moved north of the store row. Trunk and branch buffers are LVT BUFx16f, at most 80 um apart.
+- A branch runs from the hub to each of six taps: the centres of the west band, channel 0, channel 1 and the Gram channel, and the mean points of the filter's and the lanes' registers. Every clk_core register and SRAM joins its nearest tap, and the tree builder makes the leaf tree below each tap buffer.
+- Each clk_core clock gate is moved to the mean point of its registers, sized up to ICGx4 and hung on the nearest trunk or branch buffer. The tree builder makes its own tree below it. The divider gains most, since its registers sit behind a second gate.
+- The divider's own registers get a tap of their own. The 25 register-bank gates behind the divider stay on clk_cfg and are matched to that tap first, so that clk_cfg arrives as one group.
+- SRAM clock pins leave clk_core before the tree is built and join the nearest leaf of the register tree afterwards. Left to the tree builder, they get a macro tree of their own, clocked well ahead of their registers.
+- clk_smp gets its own tree from the west pin.
+
+The trunk nets carry a non-default rule of double width and spacing on M2 to M7. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's default of 51 ohm/um is nearly three times M5's.
+
+Matching
+~~~~~~~~
+
+Each tap buffer and each gate is a group, and its arrival range is read at SS once the leaf trees are built. Delay buffers (BUFx4f) go in front of every group until the middle of its range meets the middle of the latest group's. The first buffer in front of a pin adds about 28 ps, and each further one about 16 ps. Three or four rounds take up the extra load on the nets above. Skew is then set by the widest group's own spread rather than by the distance from the pin.
+
+After matching, the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the registers' mean clock arrival. Setup and then hold are repaired at both corners in one session, with a hold margin of 5 ps.
+
+Measurement
+~~~~~~~~~~~
+
+``make check-clock`` reads the database in one session a corner, with the committed func constraints and propagated clocks, and takes the late arrival of the rising edge at every register and SRAM clock pin that clk_core or clk_cfg reaches. Clock gates are nodes of the tree, not sinks. Insertion is the latest arrival at SS, and skew is the latest minus the earliest at each corner, over both clocks together. The check fails on a missing clock, a register clock pin that no clock reaches, a missing Liberty file, or an arrival or slew it cannot read. Until the design is routed the figures rest on placement parasitics.
+
+Results of run cts-1 (placement parasitics, late derate included):
+
+======================  ===========  ===========  ====================
+Figure                  SS           FF           Limit
+======================  ===========  ===========  ====================
+earliest sink           369.0 ps     236.9 ps
+latest sink             440.6 ps     300.2 ps     350 ps at SS
+skew                    71.6 ps      63.3 ps      80 ps
+clk_cfg sinks           398 to 422   240 to 271
+largest clock-pin slew  182 ps       184 ps
+======================  ===========  ===========  ====================
+
+Skew meets the limit at both corners. Insertion misses the cap by 91 ps. On the latest paths the clock reaches the hub's output after 175 ps (port 13, root 28, two trunk stages of 40, hub 53) and spends the remaining 265 ps in a branch stage, a tap buffer or gate, the matching buffers and the tree builder's three or four leaf levels. The leaves below the channel-operand and lane gates are deep because their registers are spread over up to 160 um. The clock-pin slew comes from leaf buffers that reach such a register over a long wire, and it is well over the 60 ps at the typical corner that sign-off allows on ASAP7.
+
+Open items:
+
+- Route the trunk on M7 at double width. Its resistance is then about a third of the M5 estimate, worth about 10 ps a stage.
+- Keep the registers behind each operand and lane gate together, by a region or by one gate a region, so that their leaf trees are two levels deep and short. This is also the fix for the clock-pin slew.
+- The tap buffer and the tree builder's root buffer stand side by side. Driving the leaf tree from the branch's last buffer saves one stage on the taps.

@@ -61,6 +61,21 @@ export SPARE_GRAM_NETS    = *u_gram.add_sum_*
 export SPARE_GRAM_GATES   = 12
 export SPARE_AREA_LIMIT   = 3.0          # percent of standard cell area
 
+# CLOCK TREE
+export CLOCK_ROOT_BUFFER       = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_L
+export CLOCK_REPEATER_DISTANCE = 80.0    # um between trunk and branch buffers
+export CLOCK_GATE_CELL         = ICGx4_ASAP7_75t_L
+export CLOCK_LEAF_BUFFERS      = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_MATCH_BUFFER      = BUFx4f_ASAP7_75t_L
+export CLOCK_HUB_BUFFER        = BUFx24_ASAP7_75t_L
+export CLOCK_MATCH_STEP        = 16.0    # ps of one more match buffer at SS
+export CLOCK_MATCH_FIRST_STEP  = 28.0    # ps of the buffer next to a gate or tap buffer
+export CLOCK_SETUP_MARGIN      = 0
+export CLOCK_HOLD_MARGIN       = 5       # ps
+export CLOCK_INSERTION_LIMIT   = 350     # ps at SS, every clk_core and clk_cfg sink
+export CLOCK_SKEW_LIMIT        = 80      # ps at every corner
+
 # SCAN
 export SCAN_CHAINS       = 16
 export SCAN_BALANCE      = 5.0           # percent between the longest and shortest chain

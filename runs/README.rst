@@ -11,11 +11,13 @@ place-1     80b8a35   detailed placement    92,374       11,702     +18.2    0
 synth-2     80b8a35   synthesis             75,316       8,560      +57.4
 place-2     80b8a35   detailed placement    75,566       9,356      -23.7    -179
 place-3     afead2e   detailed placement    76,449       9,544      -23.7    -179
+cts-1       e7df069+  clock tree            84,089       10,296     -45.4    -226      +2.3
 ==========  ========  ====================  ===========  =========  =======  ========  ====  ======  ===============
 
-Cells are standard cells without macros, taps and fill. Cell area is in um2. Synthesis slack is from ``flow/report_timing.tcl`` after slew repair, without wires. Commit 80b8a35 holds the RTL of these runs; the flow and the synthesis settings were not yet committed, and ``synth-2`` onwards ran with the full-adder mapping now in ``flow/synth.tcl``. place-3 adds the buffering of scan_en, whose 9,500 loads the func SDC's case analysis had hidden from repair, and is the committed flow.
+Cells are standard cells without macros, taps and fill. Cell area is in um2. Synthesis slack is from ``flow/report_timing.tcl`` after slew repair, without wires. Commit 80b8a35 holds the RTL of these runs; the flow and the synthesis settings were not yet committed, and ``synth-2`` onwards ran with the full-adder mapping now in ``flow/synth.tcl``. place-3 adds the buffering of scan_en, whose 9,500 loads the func SDC's case analysis had hidden from repair, and is the committed flow. cts-1 ran on e7df069 with the clock tree scripts, which were not yet committed. From the clock tree on, clocks are propagated, each corner is timed in a session of its own, and Hold is the worst of SS and FF.
 
 Records
 -------
 
 - First placement: sizing, LANES, the full-adder mapping and the first placed timing (synth-1 to place-2).
+- Clock tree: the tree builder alone against the designed trunk, matching, and the timing after repair (cts-1).

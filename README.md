@@ -8,15 +8,15 @@ The picture is the placed design of run place-2: capture register files in the w
 
 ## Status
 
-The RTL, the reference model and the testbench are complete at full size, and the design is placed on its floorplan with scan stitched and spare cells in. Clock tree, routing, GDS and the full sign-off run have not been done yet, so the design is **not signed off**. The RTL is not frozen.
+The RTL, the reference model and the testbench are complete at full size, and the design is placed on its floorplan with scan stitched and spare cells in. The clock tree is built and timing repaired after it (run cts-1), but its insertion delay is over the limit. Routing, GDS and the full sign-off run have not been done yet, so the design is **not signed off**. The RTL is not frozen.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Processing of a capture | at most 43,000 clk_core cycles | 42,571 | bench `test=workload`, e5c40d6 |
-| clk_core at SS | 941.176 ps, setup slack not negative | -23.7 ps WNS, -179 ps TNS, estimated | place-3, afead2e (ideal clocks, placement wires) |
+| clk_core at SS | 941.176 ps, setup slack not negative | -3.4 ps WNS in clk_core, -45.4 ps on six scan inputs into clk_smp registers (-226 ps TNS); hold +3.9 ps at SS and +2.3 ps at FF; estimated | cts-1 (propagated clocks, placement wires) |
 | Setup and hold uncertainty | 3% of each period, 8 ps | as specified in the SDC | early sign-off on place-3, afead2e |
 | Port budgets | streams 815 ps in, AXI 1,035 in and 940 out, irq 940 | as specified, counted from the mean register arrival | early sign-off on place-3, afead2e |
-| clk_core insertion and skew | at most 350 ps and 80 ps | not measured: no clock tree yet | |
+| clk_core insertion and skew | at most 350 ps and 80 ps | 440.6 ps at SS, **missed**; skew 71.6 ps at SS and 63.3 ps at FF; estimated from placement | cts-1, e7df069 with the clock scripts |
 | Modes, scan, clock gating | func and shift, 16 chains, gating | both modes constrained; 16 chains of 594 to 595 flops, 11 lockup latches; 36 clock gates | place-3, afead2e |
 | SLVT share | at most 32% of cells | 0% at synthesis and placement | synth-2, place-3 |
 | Outline | 1.6:1, long side east-west, 52% utilization | 271.296 x 169.560 um die (1.600), 51.7% at floorplan | place-3, afead2e |
@@ -48,7 +48,7 @@ which installs what it needs and runs `make ci`: the bench, coverage and mutants
 
 From a clean checkout on 15 cores the CI run took 31 minutes at commit afead2e (the aim is 20): about 8 for the function checks, most of the rest in timing-driven global placement. It reproduced place-3 exactly.
 
-`make place` runs the flow to the detailed placement, and every stage is redone when the content of its inputs changes. Build results go to `build/`.
+`make place` runs the flow to the detailed placement and `make cts` on to the clock tree, and every stage is redone when the content of its inputs changes. `make check-clock` measures insertion and skew on the tree, and `make check-clock-bad` shows that this check fails on a database without a tree and on constraints without clk_cfg. Build results go to `build/`.
 
 ## Open items
 
