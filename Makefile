@@ -16,7 +16,7 @@ CHECK_DB ?= $(BUILD_DIR)/placed.odb
 # The key of a stage: the named settings' values, the tool versions and the contents of the files given.
 settings = $(TOOLS) $(foreach name,$(1),$(name)=$(strip $($(name))))
 
-.PHONY: function all synth floorplan global spares stitch place cts check-floorplan check-floorplan-bad \
+.PHONY: function signoff all synth floorplan global spares stitch place cts groute route final check-floorplan check-floorplan-bad \
         check-clock check-clock-bad early picture power-sources ci FORCE
 all: place
 
@@ -71,6 +71,19 @@ $(STAMPS)/cts: FORCE $(BUILD_DIR)/placed.odb
 	@flow/stamp.sh $@ "$(call settings,$(CLOCK_SETTINGS))" $(STAMPS)/placed flow/clock.tcl flow/clock_trunk.tcl \
 	    flow/clock_match.tcl
 
+# GLOBAL ROUTE
+$(STAMPS)/groute: FORCE $(BUILD_DIR)/cts.odb
+	@flow/stamp.sh $@ "$(call settings,MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN \
+	    NUM_CORES)" $(STAMPS)/cts flow/groute.tcl
+
+# DETAILED ROUTE
+$(STAMPS)/route: FORCE $(BUILD_DIR)/groute.odb
+	@flow/stamp.sh $@ "$(call settings,ROUTE_END_ITERATION NUM_CORES)" $(STAMPS)/groute flow/route.tcl
+
+# FILL
+$(STAMPS)/final: FORCE $(BUILD_DIR)/route.odb
+	@flow/stamp.sh $@ "$(call settings,FILL_CELLS)" $(STAMPS)/route flow/fill.tcl
+
 # Each stage opens the previous stage's database and writes its own.
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
 $(BUILD_DIR)/global.odb: $(STAMPS)/global
@@ -78,6 +91,9 @@ $(BUILD_DIR)/spares.odb: $(STAMPS)/spares
 $(BUILD_DIR)/stitch.odb: $(STAMPS)/stitch
 $(BUILD_DIR)/placed.odb: $(STAMPS)/placed
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
+$(BUILD_DIR)/groute.odb: $(STAMPS)/groute
+$(BUILD_DIR)/route.odb: $(STAMPS)/route
+$(BUILD_DIR)/final.odb: $(STAMPS)/final
 $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/global.odb $(BUILD_DIR)/spares.odb $(BUILD_DIR)/stitch.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD) flow/$(basename $(notdir $@)).tcl 2>&1 | tee $(LOGS)/$(basename $(notdir $@)).log
@@ -87,6 +103,15 @@ $(BUILD_DIR)/placed.odb:
 $(BUILD_DIR)/cts.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD) flow/clock.tcl 2>&1 | tee $(LOGS)/cts.log
+$(BUILD_DIR)/groute.odb:
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+$(BUILD_DIR)/route.odb:
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+$(BUILD_DIR)/final.odb:
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/fill.log
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 global: $(BUILD_DIR)/global.odb
@@ -94,6 +119,9 @@ spares: $(BUILD_DIR)/spares.odb
 stitch: $(BUILD_DIR)/stitch.odb
 place: $(BUILD_DIR)/placed.odb
 cts: $(BUILD_DIR)/cts.odb
+groute: $(BUILD_DIR)/groute.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/floorplan.odb $(CHECK_DB)
@@ -115,7 +143,10 @@ check-floorplan-bad:
 	done
 
 # Insertion at the slow corner and skew at both, over every clk_core and clk_cfg sink, one corner a session.
+# Without SPEF files the check reads placement parasitics.
 CLOCK_CHECK_DB ?= $(BUILD_DIR)/cts.odb
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
 
 check-clock: $(CLOCK_CHECK_DB)
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
@@ -123,7 +154,9 @@ check-clock: $(CLOCK_CHECK_DB)
 	for corner in slow fast; do \
 	    report=$(BUILD_DIR)/reports/clock_$$corner.rpt; \
 	    rm -f $$report; \
-	    CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$$report $(OPENROAD) scripts/clock_report.tcl \
+	    spef=$$(case $$corner in slow) echo "$(CLOCK_SPEF_SLOW)";; fast) echo "$(CLOCK_SPEF_FAST)";; esac); \
+	    CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_REPORT=$$report \
+	        $(OPENROAD) scripts/clock_report.tcl \
 	        > $(LOGS)/check_clock_$$corner.log 2>&1 || failed="$$failed $$corner"; \
 	    cat $$report 2>/dev/null || echo "$$corner: no report"; \
 	done; \
@@ -145,6 +178,20 @@ check-clock-bad: $(BUILD_DIR)/placed.odb
 	    done < $$case/expected.txt; \
 	    echo "$$name: failed as expected"; \
 	done
+
+# SIGN-OFF
+# The sign-off command on the final layout, then the project's own checks, whatever the first said. Each
+# own check's miss is open only under its key in signoff/pending.
+OWN_CHECKS = scan_shift:check-scan xprop:check-xprop cells:check-cells clock_tree:check-clock
+
+signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) $(BUILD_DIR)/views/$(DESIGN)_SS.spef $(BUILD_DIR)/views/$(DESIGN)_FF.spef || status=1; \
+	CLOCK_CHECK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_SLOW=$(BUILD_DIR)/views/$(DESIGN)_SS.spef \
+	    CLOCK_SPEF_FAST=$(BUILD_DIR)/views/$(DESIGN)_FF.spef \
+	    python3 scripts/own_checks.py $(BUILD_DIR)/own_checks $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 early: $(CHECK_DB)
 	signoff run signoff/$(DESIGN).toml --early $(CHECK_DB) --out build/signoff-early
@@ -170,6 +217,11 @@ function:
 
 ci:
 	$(MAKE) function
+	$(MAKE) check-xprop
+	$(MAKE) check-xprop-bad
+	$(MAKE) check-cells-bad
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-floorplan
 	$(MAKE) early
+include flow/views.mk
+include flow/checks.mk

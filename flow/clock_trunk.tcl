@@ -85,7 +85,8 @@ proc add_buffer {name master x y input loads} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $::block $name]
+    # The net must not share the instance's name, which Verilog forbids and which makes a SPEF ambiguous.
+    set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect

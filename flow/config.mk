@@ -76,6 +76,18 @@ export CLOCK_HOLD_MARGIN       = 5       # ps
 export CLOCK_INSERTION_LIMIT   = 350     # ps at SS, every clk_core and clk_cfg sink
 export CLOCK_SKEW_LIMIT        = 80      # ps at every corner
 
+# GLOBAL ROUTE
+export MIN_CLOCK_LAYER     = M4
+export ROUTING_ADJUSTMENT  = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export ROUTE_SETUP_MARGIN  = 0
+export ROUTE_HOLD_MARGIN   = 5           # ps
+
+# DETAILED ROUTE
+export ROUTE_END_ITERATION = 64
+
+# FILL
+export FILL_CELLS          = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+
 # SCAN
 export SCAN_CHAINS       = 16
 export SCAN_BALANCE      = 5.0           # percent between the longest and shortest chain

@@ -53,7 +53,7 @@ foreach net {VDD VSS} {
             incr bumps
         }
     }
-    puts $file "sources.$net = \[\n    [join $points ",\n    "],\n\]"
+    puts $file "power.sources.$net = \[\n    [join $points ",\n    "],\n\]"
     utl::report "$net: $bumps bumps, [llength $points] points"
 }
 close $file

@@ -58,8 +58,13 @@ proc write_stage {name} {
     file rename -force $::build/$name.odb.tmp $::build/$name.odb
 }
 
-proc report_stage {name} {
-    estimate_parasitics -placement
+proc report_stage {name {parasitics placement}} {
+    if {$parasitics eq "extracted"} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    } else {
+        estimate_parasitics -$parasitics
+    }
     set report [open $::build/reports/$name.rpt w]
     set cells 0
     set area 0.0

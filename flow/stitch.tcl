@@ -114,7 +114,9 @@ foreach inst $flops {
 # CHAINS
 # Chains are bands of equal flop count from south to north. Each runs east along the south half of its
 # band and back west along the north half, so that it starts and ends by the scan pins on the west edge.
-# Flops of one clock stay together, the west-most clock first, to need at most one lockup latch a chain.
+# Flops of one clock stay together, to need at most one lockup latch a chain. The clk_core flops come first,
+# because scan_in is timed against clk_core in both modes and a clk_smp flop first would make each scan
+# input a crossing that carries the clk_core tree's latency.
 set units [lsort -integer -index 1 [lsort -integer -index 0 $units]]
 set total [llength $flops]
 set chains {}
@@ -143,11 +145,12 @@ proc chain_order {chain} {
         foreach unit $members {
             incr x [lindex $unit 0]
         }
-        lappend groups [list [expr {$x / [llength $members]}] $members]
+        set rank [expr {$clock eq "clk_core" ? 0 : 1}]
+        lappend groups [list $rank [expr {$x / [llength $members]}] $members]
     }
     set order {}
-    foreach group [lsort -integer -index 0 $groups] {
-        set members [lsort -integer -index 1 [lindex $group 1]]
+    foreach group [lsort -integer -index 0 [lsort -integer -index 1 $groups]] {
+        set members [lsort -integer -index 1 [lindex $group 2]]
         set half [expr {[llength $members] / 2}]
         set south [lsort -integer -increasing -index 0 [lrange $members 0 [expr {$half - 1}]]]
         set north [lsort -integer -decreasing -index 0 [lrange $members $half end]]

@@ -504,7 +504,7 @@ def check_spares(block, settings):
     spares, cell_area = [], 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getType() == "CORE_WELLTAP":
+        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
             continue
         cell_area += master.getWidth() * master.getHeight()
         if plain(inst.getName()).startswith("spare_"):
@@ -551,31 +551,71 @@ def check_spares(block, settings):
           f"worst {worst / dbu:.1f} um at {worst_at[0] / dbu:.1f}, {worst_at[1] / dbu:.1f}" if worst_at else "")
 
 
+# CELLS
+# Utilization counts cells, taps and SRAMs over the core, but not fillers or decaps (CORE SPACER). The SLVT
+# share counts standard cells of the logic, so taps are left out of it too.
+SLVT_LIMIT = 32.0
+
+
+def check_cells(block):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    area = cells = slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() == "CORE_SPACER":
+            continue
+        area += master.getWidth() * master.getHeight()
+        if master.isBlock() or master.getType() == "CORE_WELLTAP":
+            continue
+        cells += 1
+        if master.getName().endswith("_SL"):
+            slvt += 1
+    core_area = core.dx() * core.dy()
+    utilization = 100.0 * area / core_area if core_area else float("inf")
+    check("cells", "utilization of the core at most 100%", core_area > 0 and utilization <= 100.0,
+          f"{utilization:.2f}% of {core_area / dbu / dbu:.1f} um2")
+    share = 100.0 * slvt / cells if cells else float("inf")
+    check("cells", f"SLVT at most {SLVT_LIMIT:g}% of standard cells", cells > 0 and share <= SLVT_LIMIT,
+          f"{slvt} of {cells}, {share:.2f}%")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
-    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--floorplan")
     parser.add_argument("--design", required=True)
+    parser.add_argument("--only", help="sections to run, separated by commas")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
-    floorplan = load(arguments.floorplan, settings)
-    block = floorplan if arguments.design == arguments.floorplan else load(arguments.design, settings)
+    floorplan_path = arguments.floorplan or arguments.design
+    floorplan = load(floorplan_path, settings)
+    block = floorplan if arguments.design == floorplan_path else load(arguments.design, settings)
 
-    check_outline(block, floorplan, settings)
-    srams = find_srams(block, settings)
-    check_srams(block, srams, settings)
-    check_rows(block, settings)
-    check_supplies(block)
-    check_pins(block, settings)
-    check_layers(block, settings)
-    check_scan(block, settings)
-    check_spares(block, settings)
+    steps = {
+        "outline": lambda: check_outline(block, floorplan, settings),
+        "srams": lambda: check_srams(block, find_srams(block, settings), settings),
+        "rows": lambda: check_rows(block, settings),
+        "supplies": lambda: check_supplies(block),
+        "pins": lambda: check_pins(block, settings),
+        "layers": lambda: check_layers(block, settings),
+        "scan": lambda: check_scan(block, settings),
+        "spares": lambda: check_spares(block, settings),
+        "cells": lambda: check_cells(block),
+    }
+    chosen = arguments.only.split(",") if arguments.only else [name for name in steps if name != "cells"]
+    unknown = [name for name in chosen if name not in steps]
+    if unknown:
+        raise SystemExit(f"unknown sections: {', '.join(unknown)}")
+    for name in chosen:
+        steps[name]()
 
     for section, item, passed, detail in results:
         print(f"{'PASS' if passed else 'FAIL'} {section}: {item}" + (f" ({detail})" if detail else ""))
     failed = sum(1 for result in results if not result[2])
-    sections = {"outline", "srams", "channels", "rows", "keep-outs", "supplies", "pins", "layers", "scan", "spares"}
+    reported = {"srams": {"srams", "channels"}, "rows": {"rows", "keep-outs"}}
+    sections = set().union(*(reported.get(name, {name}) for name in chosen))
     absent = sections - {result[0] for result in results}
     if absent:
         print(f"FAIL checks: sections not run: {', '.join(sorted(absent))}")
@@ -584,4 +624,5 @@ def main():
     sys.exit(1 if failed else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -1,8 +1,10 @@
-include = "signoff/norris_dpda.limits.toml"
+include = ["signoff/norris_dpda.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/norris_dpda/synth.v"
+odb = "build/norris_dpda/final.odb"
+gds = "build/norris_dpda/final.gds"
 
 # MACROS
 [[macro]]
