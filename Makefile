@@ -63,13 +63,14 @@ $(STAMPS)/placed: FORCE $(BUILD_DIR)/stitch.odb
 	@flow/stamp.sh $@ "$(call settings,NUM_CORES)" $(STAMPS)/stitch flow/detail.tcl
 
 # CLOCK TREE
-CLOCK_SETTINGS = CLOCK_ROOT_BUFFER CLOCK_HUB_BUFFER CLOCK_TRUNK_BUFFER CLOCK_REPEATER_DISTANCE CLOCK_GATE_CELL \
-    CLOCK_LEAF_BUFFERS CLOCK_MATCH_BUFFER CLOCK_MATCH_STEP CLOCK_MATCH_FIRST_STEP \
-    CLOCK_SETUP_MARGIN CLOCK_HOLD_MARGIN NUM_CORES
+CLOCK_SETTINGS = CLOCK_VT CLOCK_TRUNK_WIRE_RC CLOCK_ROOT_BUFFER CLOCK_HUB_BUFFER CLOCK_TRUNK_BUFFER \
+    CLOCK_REPEATER_DISTANCE CLOCK_GATE_CELL CLOCK_TAP_PITCH CLOCK_TAP_FANOUT CLOCK_BRANCH_BUFFER CLOCK_BRANCH_FANOUT \
+    CLOCK_LEAF_BUFFER CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_LEAF_BUFFERS CLOCK_MATCH_BUFFER CLOCK_MATCH_STEP \
+    CLOCK_MATCH_FIRST_STEP CLOCK_SETUP_MARGIN CLOCK_HOLD_MARGIN NUM_CORES
 
 $(STAMPS)/cts: FORCE $(BUILD_DIR)/placed.odb
 	@flow/stamp.sh $@ "$(call settings,$(CLOCK_SETTINGS))" $(STAMPS)/placed flow/clock.tcl flow/clock_trunk.tcl \
-	    flow/clock_match.tcl
+	    flow/clock_leaf.tcl flow/clock_match.tcl
 
 # GLOBAL ROUTE
 $(STAMPS)/groute: FORCE $(BUILD_DIR)/cts.odb
@@ -142,19 +143,22 @@ check-floorplan-bad:
 	    python3 scripts/expect_failures.py $(LOGS)/check_$$name.log $$case/expected.txt || exit 1; \
 	done
 
-# Insertion at the slow corner and skew at both, over every clk_core and clk_cfg sink, one corner a session.
+# Insertion at the slow corner and skew at every corner, over every clk_core and clk_cfg sink, and clock-pin
+# slew at the typical corner, one corner a session.
 # Without SPEF files the check reads placement parasitics.
 CLOCK_CHECK_DB ?= $(BUILD_DIR)/cts.odb
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
+CLOCK_SPEF_TYPICAL ?=
 
 check-clock: $(CLOCK_CHECK_DB)
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	@failed=""; \
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	    report=$(BUILD_DIR)/reports/clock_$$corner.rpt; \
 	    rm -f $$report; \
-	    spef=$$(case $$corner in slow) echo "$(CLOCK_SPEF_SLOW)";; fast) echo "$(CLOCK_SPEF_FAST)";; esac); \
+	    spef=$$(case $$corner in slow) echo "$(CLOCK_SPEF_SLOW)";; fast) echo "$(CLOCK_SPEF_FAST)";; \
+	        typical) echo "$(CLOCK_SPEF_TYPICAL)";; esac); \
 	    CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_REPORT=$$report \
 	        $(OPENROAD) scripts/clock_report.tcl \
 	        > $(LOGS)/check_clock_$$corner.log 2>&1 || failed="$$failed $$corner"; \
@@ -162,7 +166,8 @@ check-clock: $(CLOCK_CHECK_DB)
 	done; \
 	test -z "$$failed" || { echo "check-clock failed at:$$failed"; exit 1; }
 
-# Each bad case runs on the placed database, which has no tree, and must fail on every line it expects.
+# Each bad case runs on the placed database, which has no tree, at the slow corner unless its corner file
+# names another, and must fail on every line it expects.
 CLOCK_BAD_CASES = $(wildcard tests/cases/clock_bad*)
 
 check-clock-bad: $(BUILD_DIR)/placed.odb
@@ -170,7 +175,8 @@ check-clock-bad: $(BUILD_DIR)/placed.odb
 	@for case in $(CLOCK_BAD_CASES); do \
 	    name=$$(basename $$case); \
 	    sdc=$$(if test -f $$case/func.sdc; then echo $$case/func.sdc; else echo $(FLOW_SDC); fi); \
-	    CLOCK_DB=$(BUILD_DIR)/placed.odb CLOCK_CORNER=slow CLOCK_SDC=$$sdc CLOCK_REPORT=$(LOGS)/$$name.rpt \
+	    corner=$$(if test -f $$case/corner; then cat $$case/corner; else echo slow; fi); \
+	    CLOCK_DB=$(BUILD_DIR)/placed.odb CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc CLOCK_REPORT=$(LOGS)/$$name.rpt \
 	        $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/check_$$name.log 2>&1 \
 	        && { echo "$$name: the check passed a bad case"; exit 1; }; \
 	    while read -r line; do \
@@ -187,9 +193,9 @@ OWN_CHECKS = scan_shift:check-scan xprop:check-xprop cells:check-cells clock_tre
 signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) $(BUILD_DIR)/views/$(DESIGN)_SS.spef $(BUILD_DIR)/views/$(DESIGN)_FF.spef || status=1; \
+	$(MAKE) -j 3 $(foreach corner,SS TT FF,$(BUILD_DIR)/views/$(DESIGN)_$(corner).spef) || status=1; \
 	CLOCK_CHECK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_SLOW=$(BUILD_DIR)/views/$(DESIGN)_SS.spef \
-	    CLOCK_SPEF_FAST=$(BUILD_DIR)/views/$(DESIGN)_FF.spef \
+	    CLOCK_SPEF_FAST=$(BUILD_DIR)/views/$(DESIGN)_FF.spef CLOCK_SPEF_TYPICAL=$(BUILD_DIR)/views/$(DESIGN)_TT.spef \
 	    python3 scripts/own_checks.py $(BUILD_DIR)/own_checks $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -138,49 +138,46 @@ Scan and spare cells
 Clock tree
 ----------
 
-clk_core enters at the northwest corner, and the farthest registers, in channel 1 and the Gram channel, lie about 360 um from the pin along routes. The specification caps insertion at 350 ps and skew at 80 ps over every clk_core and clk_cfg register and SRAM clock pin. The tree is built by ``make cts`` and measured by ``make check-clock``.
+clk_core enters at the northwest corner, and the farthest registers, in channel 1 and the Gram channel, lie about 360 um from the pin along routes. The specification caps insertion at 350 ps and skew at 80 ps over every clk_core and clk_cfg register and SRAM clock pin, and sign-off holds the clock-pin slew at the typical corner to 60 ps. The tree is built by ``make cts`` with our own scripts and measured by ``make check-clock``.
 
 Structure
 ~~~~~~~~~
 
-- A root buffer (BUFx16f) sits beside the clk_core pin, so that the port's BUFx2 driver sees one short load.
-- The trunk runs east along the north edge and south to a hub (BUFx24) at the core centre, moved north of the store row. Trunk and branch buffers are LVT BUFx16f, at most 80 um apart.
-- A branch runs from the hub to each of six taps: the centres of the west band, channel 0, channel 1 and the Gram channel, and the mean points of the filter's and the lanes' registers. Every clk_core register and SRAM joins its nearest tap, and the tree builder makes the leaf tree below each tap buffer.
-- Each clk_core clock gate is moved to the mean point of its registers, sized up to ICGx4 and hung on the nearest trunk or branch buffer. The tree builder makes its own tree below it. The divider gains most, since its registers sit behind a second gate.
-- The divider's own registers get a tap of their own. The 25 register-bank gates behind the divider stay on clk_cfg and are matched to that tap first, so that clk_cfg arrives as one group.
-- SRAM clock pins leave clk_core before the tree is built and join the nearest leaf of the register tree afterwards. Left to the tree builder, they get a macro tree of their own, clocked well ahead of their registers.
-- clk_smp gets its own tree from the west pin.
+- A root buffer sits beside the clk_core pin, so that the port's BUFx2 driver sees one short load. The trunk runs east along the north edge and south to a hub at the core centre, with a repeater at most every 120 um.
+- The core is cut into squares of 60 um. Every clk_core register and SRAM clock pin, and every register behind a clk_core clock gate, joins the tap of its square, and the tap buffer stands at the mean point of its sinks. The hub reaches the taps through one level of branch buffers (fanout 4).
+- Below each tap, the sinks are cut into leaf clusters of at most 24 sinks within 24 um on either side. Each cluster gets a leaf buffer at its centre, or, for registers behind a clock gate, its own copy of that gate with the same enables. Branch levels of equal depth (fanout 12) join the leaf drivers to the tap, so that every sink of a tap sees the same number of stages.
+- The divider is the one clk_core gate that is not copied, since clk_cfg is defined on its output. It hangs on the nearest trunk buffer. The register-bank gates behind it move to the mean point of their registers, and the divider's own registers get a tap of their own.
+- Buffers above the leaves are BUFx24, leaf buffers BUFx16f and clock gates ICGx8DC, all SLVT. Every stage reads the SLVT views of these cells, and timing repair never takes an SLVT cell, so they stay under 1% of the cells against the specification's 32%.
+- clk_smp gets its own tree from the tree builder, from the west pin.
 
-The trunk nets carry a non-default rule of double width and spacing on M2 to M7. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's default of 51 ohm/um is nearly three times M5's.
+The nets from the root to the taps carry a non-default rule of double width and spacing on M2 to M7, and are estimated on M6 and M7 at double width (half of those layers' resistance and a fifth more capacitance). Every other clock net is estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's default of 51 ohm/um is nearly three times M5's.
 
 Matching
 ~~~~~~~~
 
-Each tap buffer and each gate is a group, and its arrival range is read at SS once the leaf trees are built. Delay buffers (BUFx4f) go in front of every group until the middle of its range meets the middle of the latest group's. The first buffer in front of a pin adds about 28 ps, and each further one about 16 ps. Three or four rounds take up the extra load on the nets above. Skew is then set by the widest group's own spread rather than by the distance from the pin.
+Each tap buffer and the divider is a group, and its arrival range is read at SS once the leaf trees are built. Delay buffers (BUFx4f) go in front of every group until the middle of its range meets the middle of the latest group's. The first buffer in front of a pin adds about 28 ps, and each further one about 16 ps. The register-bank gates behind the divider are matched to the divider's tap first, so that clk_cfg enters as one group.
 
-After matching, the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the registers' mean clock arrival. Setup and then hold are repaired at both corners in one session, with a hold margin of 5 ps.
+After matching, the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the registers' mean clock arrival. The enables of the copied gates are buffered by ``repair_design``, and setup and then hold are repaired at both corners in one session. Hold is repaired twice with a margin of 15 ps. One pass stops short on the scan hops (RSZ-0064), and with a margin of 5 ps a few input ports into clk_cfg still missed hold when FF was timed alone, since the session that repairs them mixes the corners' latency of the divided clock.
 
 Measurement
 ~~~~~~~~~~~
 
-``make check-clock`` reads the database in one session a corner, with the committed func constraints and propagated clocks, and takes the late arrival of the rising edge at every register and SRAM clock pin that clk_core or clk_cfg reaches. Clock gates are nodes of the tree, not sinks. Insertion is the latest arrival at SS, and skew is the latest minus the earliest at each corner, over both clocks together. The check fails on a missing clock, a register clock pin that no clock reaches, a missing Liberty file, or an arrival or slew it cannot read. Until the design is routed the figures rest on placement parasitics.
+``make check-clock`` reads the database in one session a corner (SS, FF and TT), with the committed func constraints and propagated clocks, and takes the late arrival of the rising edge at every register and SRAM clock pin that clk_core or clk_cfg reaches. Clock gates are nodes of the tree, not sinks. Insertion is the latest arrival at SS, and skew is the latest minus the earliest at each corner, over both clocks together. Clock-pin slew is read at every register and clock gate clock pin of every clock and is judged at TT. The check fails on a missing clock, a register clock pin that no clock reaches, a missing Liberty file, or an arrival or slew it cannot read. Until the design is routed the figures rest on placement parasitics.
 
-Results of run cts-1 (placement parasitics, late derate included):
+Results of run cts-2 (placement parasitics, late derate included):
 
-======================  ===========  ===========  ====================
-Figure                  SS           FF           Limit
-======================  ===========  ===========  ====================
-earliest sink           369.0 ps     236.9 ps
-latest sink             440.6 ps     300.2 ps     350 ps at SS
-skew                    71.6 ps      63.3 ps      80 ps
-clk_cfg sinks           398 to 422   240 to 271
-largest clock-pin slew  182 ps       184 ps
-======================  ===========  ===========  ====================
+======================  ===========  ===========  ===========  ====================
+Figure                  SS           FF           TT           Limit
+======================  ===========  ===========  ===========  ====================
+earliest sink           266.2 ps     179.8 ps     209.4 ps
+latest sink             319.6 ps     225.1 ps     257.2 ps     350 ps at SS
+skew                    53.4 ps      45.2 ps      47.8 ps      80 ps
+clk_cfg sinks           294 to 312   180 to 217   221 to 249
+largest clock-pin slew  46.5 ps      36.4 ps      39.6 ps      60 ps at TT
+======================  ===========  ===========  ===========  ====================
 
-Skew meets the limit at both corners. Insertion misses the cap by 91 ps. On the latest paths the clock reaches the hub's output after 175 ps (port 13, root 28, two trunk stages of 40, hub 53) and spends the remaining 265 ps in a branch stage, a tap buffer or gate, the matching buffers and the tree builder's three or four leaf levels. The leaves below the channel-operand and lane gates are deep because their registers are spread over up to 160 um. The clock-pin slew comes from leaf buffers that reach such a register over a long wire, and it is well over the 60 ps at the typical corner that sign-off allows on ASAP7.
+Insertion, skew and slew meet their limits. On the latest paths the clock passes the port, the root, one trunk repeater, the hub, a branch buffer, the tap, one branch level and the leaf driver.
 
 Open items:
 
-- Route the trunk on M7 at double width. Its resistance is then about a third of the M5 estimate, worth about 10 ps a stage.
-- Keep the registers behind each operand and lane gate together, by a region or by one gate a region, so that their leaf trees are two levels deep and short. This is also the fix for the clock-pin slew.
-- The tap buffer and the tree builder's root buffer stand side by side. Driving the leaf tree from the branch's last buffer saves one stage on the taps.
+- The trunk's estimate assumes that the router puts those nets on M6 and M7. The flow sets one layer range for all clock nets, so this is not yet enforced, and the figures must be read again from the routed tree.

@@ -8,7 +8,7 @@ CHECKS = build/checks
 SCAN_DB ?= $(BUILD_DIR)/final.odb
 SCAN_DIR = $(CHECKS)/scan
 SCAN_WINDOW = 256
-SCAN_LIBERTY = $(foreach vt,$(ASAP7_USE_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+SCAN_LIBERTY = $(foreach vt,$(sort $(ASAP7_USE_VT) $(CLOCK_VT)),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
     AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 SCAN_MODELS = tb/asap7_clock_gates.v $(wildcard tb/models/*.v)

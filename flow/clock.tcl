@@ -1,23 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_stage placed
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own and clock them well ahead of their registers.
-# Their clock pins leave clk_core here and join the register tree once it is built.
-set sram_pins {}
-foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getName] eq "clk_core"} {
-            lappend sram_pins $iterm
-            $iterm disconnect
-        }
-    }
-}
-
 # TRUNK AND TAPS
+source [file join [file dirname [info script]] clock_leaf.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
 # TRUNK RULE
@@ -37,59 +24,49 @@ foreach net $trunk_nets {
 }
 
 # LEAF TREES
-# Every net behind a clock gate is listed, or the tree builder leaves it unbuffered. The platform estimates
-# clock wires at 51 ohm/um, and M5 has 19.
-set_wire_rc -clock -layer M5
-set leaf_nets [lmap net $tap_nets {$net getName}]
-foreach inst [$::block getInsts] {
-    if {![is_gate $inst]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} { lappend leaf_nets [$net getName] }
+# Our own trees below every tap: leaf clusters of bounded size and span, each with its own leaf buffer or copy
+# of its clock gate, and branch levels of equal depth above them. The SRAM clock pins are sinks like the
+# registers. Behind the divider, each register-bank gate and the divider's own tap get a tree of their own.
+dict for {tap net} $tap_outputs {
+    set gated [expr {[dict exists $gated_loads $tap] ? [dict get $gated_loads $tap] : {}}]
+    set count [build_tap_tree clock_$tap $net $gated]
+    utl::report "Tap $tap: $count leaf drivers"
 }
-lappend leaf_nets clk_smp
-clock_tree_synthesis -clk_nets [join $leaf_nets " "] -sink_clustering_enable -apply_ndr none \
-    -buf_list [setting CLOCK_LEAF_BUFFERS] -root_buf [lindex [setting CLOCK_LEAF_BUFFERS] end]
+build_leaf_tree clock_cfg [[$cfg_tap findITerm Y] getNet]
+set index 0
+foreach gate $cfg_gates {
+    build_leaf_tree clock_cfg_gate_$index [[$gate findITerm GCLK] getNet]
+    incr index
+}
+set cfg_items [sink_items $cfg_match_pins]
+branch_levels clock_cfg_branch $cfg_net $cfg_items \
+    [expr {max(0, int(ceil(log([llength $cfg_items]) / log($branch_fanout))) - 1)}]
+utl::report "Clock gate copies: [tcl::mathop::+ {*}[dict values $gate_copies]]"
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the nearest leaf net below a clk_core tap, where its registers are clocked.
-set leaves {}
-set pending $tap_nets
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set buffered 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        lappend pending $output
-        set buffered 1
+# CLK_SMP
+# The tree builder makes the clk_smp tree and the trees behind its clock gates.
+set smp_nets clk_smp
+foreach inst [$::block getInsts] {
+    if {[is_gate $inst] && [[[$inst findITerm CLK] getNet] getName] eq "clk_smp"} {
+        lappend smp_nets [[[$inst findITerm GCLK] getNet] getName]
     }
-    if {!$buffered} { lappend leaves $net }
 }
-foreach iterm $sram_pins {
-    lassign [$iterm getAvgXY] ok px py
-    set nearest ""
-    set distance 1e18
-    foreach net $leaves {
-        foreach load [$net getITerms] {
-            if {![$load isOutputSignal]} continue
-            lassign [[$load getInst] getLocation] x y
-            set d [expr {abs($x - $px) + abs($y - $py)}]
-            if {$d < $distance} {
-                set distance $d
-                set nearest $net
-            }
-        }
-    }
-    $iterm connect $nearest
-    utl::report [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$nearest getName] [microns $distance]]
-}
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets $smp_nets -sink_clustering_enable -apply_ndr none \
+    -buf_list [setting CLOCK_LEAF_BUFFERS] -root_buf [lindex [setting CLOCK_LEAF_BUFFERS] end]
 global_connect
-estimate_parasitics -placement
+
+# PARASITICS
+# Clock wires are estimated on M5, and the trunk nets on M6 and M7 at double width, where they are routed.
+proc estimate_clock_parasitics {} {
+    estimate_parasitics -placement
+    lassign [setting CLOCK_TRUNK_WIRE_RC] h_resistance h_capacitance v_resistance v_capacitance
+    set_wire_rc -clock -h_resistance $h_resistance -h_capacitance $h_capacitance \
+        -v_resistance $v_resistance -v_capacitance $v_capacitance
+    foreach net $::trunk_nets { est::estimate_parasitic_net [get_nets [$net getName]] }
+    set_wire_rc -clock -layer M5
+}
+estimate_clock_parasitics
 
 # TAP MATCHING
 set_propagated_clock [all_clocks]
@@ -97,13 +74,18 @@ source [file join [file dirname [info script]] clock_match.tcl]
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again with the tree
-# in place. Hold is repaired at both corners with a margin.
+# in place. The enables of the copied clock gates are buffered first. Hold is repaired at both corners with a
+# margin.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_parasitics
+repair_design
 repair_timing -setup -setup_margin [setting CLOCK_SETUP_MARGIN] -repair_tns 100
+repair_timing -hold -hold_margin [setting CLOCK_HOLD_MARGIN]
+
+# One hold pass stops short on the scan hops (RSZ-0064), and a second one finishes them.
 repair_timing -hold -hold_margin [setting CLOCK_HOLD_MARGIN]
 
 # LEGALIZATION

@@ -59,7 +59,7 @@ proc match_groups {title pins} {
     foreach iterm $pins { lappend groups [[$iterm getInst] getName] $iterm }
     set target ""
     for {set round 1} {$round <= 4} {incr round} {
-        estimate_parasitics -placement
+        estimate_clock_parasitics
         set arrivals [group_arrivals $groups]
         report_groups "$title, round $round (ps)" $arrivals
         if {$target eq ""} {

@@ -15,20 +15,6 @@ proc box_centre {box} {
     return [list [microns $x] [microns $y]]
 }
 
-proc find_sram {role} {
-    set pattern [dict get [setting SRAM_ROLES] $role]
-    set found {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        utl::error FLW 20 "Expected one SRAM for $role, found [llength $found]."
-    }
-    return [lindex $found 0]
-}
-
 proc gate_of {pattern} {
     set found {}
     foreach inst [$::block getInsts] {
@@ -71,11 +57,18 @@ foreach inst [$::block getInsts] {
                              [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
 }
 
-# A point inside an SRAM or its halo moves north past it, since every SRAM stands on the south edge.
+# A point inside an SRAM or its halo moves out across the nearest side that lies within the core.
 proc clear_of_macros {x y} {
+    set core [$::block getCoreArea]
     foreach box $::macro_boxes {
         lassign $box x0 y0 x1 y1
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set y [expr {$y1 + 1.0}] }
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set exits {}
+        if {$x0 - 0.5 > [microns [$core xMin]]} { lappend exits [list [expr {$x - $x0}] [expr {$x0 - 0.5}] $y] }
+        if {$x1 + 0.5 < [microns [$core xMax]]} { lappend exits [list [expr {$x1 - $x}] [expr {$x1 + 0.5}] $y] }
+        if {$y0 - 0.5 > [microns [$core yMin]]} { lappend exits [list [expr {$y - $y0}] $x [expr {$y0 - 0.5}]] }
+        if {$y1 + 0.5 < [microns [$core yMax]]} { lappend exits [list [expr {$y1 - $y}] $x [expr {$y1 + 0.5}]] }
+        lassign [lindex [lsort -real -index 0 $exits] 0] distance x y
     }
     return [list $x $y]
 }
@@ -126,72 +119,69 @@ proc add_run {name from to input_inst loads} {
     return $net
 }
 
-# TAPS
-# Regions by query: the west band from the capture register files, the channels and the Gram channel from the
-# facing SRAM edges, the filter and the lanes from the registers behind their clock gates.
-set core [$::block getCoreArea]
-lassign [box_centre $core] core_x core_y
-set store_top [microns [[[find_sram bank0_lo] getBBox] yMax]]
-
-set west_edge 0
-foreach role {ref_ram0 ref_ram1 ref_ram2 ref_ram3 obs_ram0 obs_ram1} {
-    set west_edge [expr {max($west_edge, [microns [[[find_sram $role] getBBox] xMax]])}]
-}
-set taps [dict create]
-dict set taps west [list [expr {([microns [$core xMin]] + $west_edge) / 2}] $core_y]
-foreach {tap left right} {channel0 bank0_lo bank0_hi channel1 bank1_lo bank1_hi gram bank1_hi gram_ram} {
-    set x0 [microns [[[find_sram $left] getBBox] xMax]]
-    set x1 [microns [[[find_sram $right] getBBox] xMin]]
-    dict set taps $tap [list [expr {($x0 + $x1) / 2}] [expr {($store_top + [microns [$core yMin]]) / 2}]]
-}
-set filter_gates [gate_of *u_halfband.u_clock_gate.u_cell]
-set lane_gates [gate_of *u_lane.u_clock_gate.u_cell]
-dict set taps filter [load_centre [lmap gate $filter_gates {[$gate findITerm GCLK] getNet}]]
-dict set taps lanes [load_centre [lmap gate $lane_gates {[$gate findITerm GCLK] getNet}]]
-
 # CLOCK GATES
-# Each clk_core gate moves to the mean point of its registers, so that its own tree starts where its loads
-# are, and takes a stronger size, since an ICGx1 spends 50 to 60 ps driving the root of a large tree. The
-# legalizer settles the moves later.
+# The divider and the register-bank gates behind it move to the mean point of their loads and take a stronger
+# size, the bank gates first, since they are loads of the divider. Every other clk_core gate is copied at its
+# registers later, one copy a leaf cluster. The divider is never copied, since clk_cfg is defined on its output.
 set gate_cell [[ord::get_db] findMaster [setting CLOCK_GATE_CELL]]
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {![is_gate $inst] || ![$iterm isInputSignal]} continue
+set divider [lindex [gate_of u_cfg_clock_gate.u_cell] 0]
+set cfg_net [[$divider findITerm GCLK] getNet]
+set cfg_gates {}
+foreach iterm [$cfg_net getITerms] {
+    if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} { lappend cfg_gates [$iterm getInst] }
+}
+foreach inst [concat $cfg_gates [list $divider]] {
     lassign [load_centre [list [[$inst findITerm GCLK] getNet]]] x y
     lassign [clear_of_macros $x $y] x y
     $inst setLocation [um $x] [um $y]
     $inst swapMaster $gate_cell
 }
 
-# SINKS BY TAP
-# Every clk_core register joins its nearest tap. The clock gates are kept aside.
+# TAPS
+# The core is cut into squares of one tap pitch. Every clk_core register and SRAM clock pin, and every register
+# behind a clk_core gate, joins the tap of its square, which stands at the mean point of its sinks.
+set core [$::block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set tap_pitch [setting CLOCK_TAP_PITCH]
+proc square_of {iterm} {
+    lassign [$iterm getAvgXY] ok px py
+    if {!$ok} { lassign [[$iterm getInst] getLocation] px py }
+    set column [expr {int(([microns $px] - $::core_x0) / $::tap_pitch)}]
+    set row [expr {int(([microns $py] - $::core_y0) / $::tap_pitch)}]
+    return "${column}_$row"
+}
+
 set leaf_loads [dict create]
-set gates {}
+set gated_loads [dict create]
+set square_loads [dict create]
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[is_gate [$iterm getInst]]} {
-        lappend gates $iterm
+    set inst [$iterm getInst]
+    if {$inst eq $divider} continue
+    if {[is_gate $inst]} {
+        $inst swapMaster $gate_cell
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set square [square_of $load]
+            dict lappend gated_loads $square [list $inst $load]
+            dict lappend square_loads $square $load
+        }
         continue
     }
-    lassign [$iterm getAvgXY] ok px py
-    set px [microns $px]
-    set py [microns $py]
-    set nearest ""
-    set distance 1e9
-    dict for {tap point} $taps {
-        lassign $point tx ty
-        set d [expr {abs($tx - $px) + abs($ty - $py)}]
-        if {$d < $distance} {
-            set distance $d
-            set nearest $tap
-        }
-    }
-    dict lappend leaf_loads $nearest $iterm
+    set square [square_of $iterm]
+    dict lappend leaf_loads $square $iterm
+    dict lappend square_loads $square $iterm
+}
+set taps [dict create]
+dict for {square loads} $square_loads {
+    dict set taps $square [clear_of_macros {*}[item_centre [sink_items $loads]]]
 }
 
 # TRUNK
 # A root buffer beside the pin drives the trunk east along the north edge and then south to the hub at the
 # core centre, which is moved north of the store row when the centre falls on an SRAM.
+lassign [box_centre $core] core_x core_y
 lassign [box_centre [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]] pin_x pin_y
 set root_point [list [expr {$pin_x + 2.0}] [expr {$pin_y - 4.0}]]
 set hub_point [clear_of_macros $core_x $core_y]
@@ -199,19 +189,21 @@ set root [add_buffer clock_root $root_buffer {*}$root_point $clock_net {}]
 set hub [add_buffer clock_hub [setting CLOCK_HUB_BUFFER] {*}$hub_point [[$root findITerm Y] getNet] {}]
 add_run clock_trunk $root_point $hub_point $root [list [$hub findITerm A]]
 
-# BRANCHES
-# One run from the hub to the tap buffer of each region.
-set tap_nets {}
+# TAP BUFFERS
+# The hub reaches the tap buffers through levels of branch buffers of equal depth.
+set tap_outputs [dict create]
 set match_pins {}
+set tap_items {}
 dict for {tap point} $taps {
-    lassign $point x y
-    if {![dict exists $leaf_loads $tap]} { utl::error FLW 22 "Tap $tap has no registers." }
-    set hub_net [[$hub findITerm Y] getNet]
-    set leaf [add_buffer clock_tap_$tap $trunk_buffer $x $y $hub_net [dict get $leaf_loads $tap]]
-    lappend tap_nets [[$leaf findITerm Y] getNet]
-    lappend match_pins [$leaf findITerm A]
-    add_run clock_branch_${tap}_run $hub_point $point $hub [list [$leaf findITerm A]]
+    set loads [expr {[dict exists $leaf_loads $tap] ? [dict get $leaf_loads $tap] : {}}]
+    set buffer [add_buffer clock_tap_$tap $trunk_buffer {*}$point [[$hub findITerm Y] getNet] $loads]
+    dict set tap_outputs $tap [[$buffer findITerm Y] getNet]
+    lappend match_pins [$buffer findITerm A]
+    lappend tap_items [list {*}$point [$buffer findITerm A]]
 }
+set tap_fanout [setting CLOCK_TAP_FANOUT]
+branch_levels clock_branch [[$hub findITerm Y] getNet] $tap_items \
+    [expr {max(0, int(ceil(log([llength $tap_items]) / log($tap_fanout))) - 1)}] $trunk_buffer
 
 # Every net from the root to the tap buffers, for the non-default rule.
 set trunk_nets {}
@@ -223,49 +215,42 @@ foreach inst [$::block getInsts] {
     }
 }
 
-# GATES
-# A clock gate hangs on the output of the nearest trunk or branch buffer rather than at a tap. Its own delay
-# and tree then count from a point ahead of the taps, and the gate is matched to them later. The divider
-# gains most, since its registers sit behind a second gate.
-foreach iterm $gates {
-    lassign [[$iterm getInst] getLocation] px py
-    set nearest ""
-    set distance 1e18
-    foreach inst $trunk_buffers {
-        lassign [$inst getLocation] x y
-        set d [expr {abs($x - $px) + abs($y - $py)}]
-        if {$d < $distance} {
-            set distance $d
-            set nearest $inst
-        }
+# DIVIDER
+# The divider hangs on the output of the nearest trunk or branch buffer rather than at a tap, and is matched to
+# the taps later.
+lassign [$divider getLocation] px py
+set nearest ""
+set distance 1e18
+foreach inst $trunk_buffers {
+    lassign [$inst getLocation] x y
+    set d [expr {abs($x - $px) + abs($y - $py)}]
+    if {$d < $distance} {
+        set distance $d
+        set nearest $inst
     }
-    $iterm disconnect
-    $iterm connect [[$nearest findITerm Y] getNet]
-    lappend match_pins $iterm
-    utl::report [format "Gate %s on %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] \
-        [microns $distance]]
 }
+set iterm [$divider findITerm CLK]
+$iterm disconnect
+$iterm connect [[$nearest findITerm Y] getNet]
+lappend match_pins $iterm
+utl::report [format "Divider on %s, %.1f um away" [$nearest getName] [microns $distance]]
 
 # CLK_CFG
-# The divider's registers get a tap of their own, and the register-bank gates behind the divider stay on
-# clk_cfg, so that the two can be matched like the gates of a region.
-set divider [lindex [gate_of u_cfg_clock_gate.u_cell] 0]
-set cfg_net [[$divider findITerm GCLK] getNet]
+# The divider's own registers get a tap of their own, matched with the register-bank gates behind the divider.
 set cfg_registers {}
 foreach iterm [$cfg_net getITerms] {
     if {[$iterm isInputSignal] && ![is_gate [$iterm getInst]]} { lappend cfg_registers $iterm }
 }
 lassign [load_centre [list $cfg_net]] x y
 set cfg_tap [add_buffer clock_tap_cfg $trunk_buffer $x $y $cfg_net $cfg_registers]
-lappend tap_nets [[$cfg_tap findITerm Y] getNet]
 set cfg_match_pins {}
 foreach iterm [$cfg_net getITerms] {
     if {[$iterm isInputSignal]} { lappend cfg_match_pins $iterm }
 }
 
 # REPORT
-foreach tap [dict keys $taps] {
-    lassign [dict get $taps $tap] x y
-    utl::report [format "Tap %-9s at (%.1f, %.1f): %4d registers" $tap $x $y \
-        [llength [dict get $leaf_loads $tap]]]
+dict for {tap point} $taps {
+    set direct [expr {[dict exists $leaf_loads $tap] ? [llength [dict get $leaf_loads $tap]] : 0}]
+    set gated [expr {[dict exists $gated_loads $tap] ? [llength [dict get $gated_loads $tap]] : 0}]
+    utl::report [format "Tap %-5s at (%.1f, %.1f): %4d registers, %4d behind gates" $tap {*}$point $direct $gated]
 }

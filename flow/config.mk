@@ -62,19 +62,29 @@ export SPARE_GRAM_GATES   = 12
 export SPARE_AREA_LIMIT   = 3.0          # percent of standard cell area
 
 # CLOCK TREE
-export CLOCK_ROOT_BUFFER       = BUFx16f_ASAP7_75t_L
-export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_L
-export CLOCK_REPEATER_DISTANCE = 80.0    # um between trunk and branch buffers
-export CLOCK_GATE_CELL         = ICGx4_ASAP7_75t_L
-export CLOCK_LEAF_BUFFERS      = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_VT                = SLVT    # clock buffers and gates, never taken by repair
+export CLOCK_ROOT_BUFFER       = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_BUFFER      = BUFx24_ASAP7_75t_SL
+export CLOCK_HUB_BUFFER        = BUFx24_ASAP7_75t_SL
+export CLOCK_REPEATER_DISTANCE = 120.0   # um between trunk buffers, on M6 and M7
+export CLOCK_TRUNK_WIRE_RC     = 0.0059 0.21 0.0063 0.18   # kohm and fF per um on M6 and M7 at double width
+export CLOCK_TAP_PITCH         = 60.0    # um, side of the square that one tap serves
+export CLOCK_TAP_FANOUT        = 4       # hub to taps
+export CLOCK_BRANCH_BUFFER     = BUFx24_ASAP7_75t_SL
+export CLOCK_BRANCH_FANOUT     = 12      # tap to leaf drivers
+export CLOCK_LEAF_BUFFER       = BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELL         = ICGx8DC_ASAP7_75t_SL
+export CLOCK_LEAF_SIZE         = 24      # sinks on one leaf buffer or gate
+export CLOCK_LEAF_SPAN         = 24.0    # um, either side of a leaf cluster's box
+export CLOCK_LEAF_BUFFERS      = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L  # clk_smp
 export CLOCK_MATCH_BUFFER      = BUFx4f_ASAP7_75t_L
-export CLOCK_HUB_BUFFER        = BUFx24_ASAP7_75t_L
 export CLOCK_MATCH_STEP        = 16.0    # ps of one more match buffer at SS
 export CLOCK_MATCH_FIRST_STEP  = 28.0    # ps of the buffer next to a gate or tap buffer
 export CLOCK_SETUP_MARGIN      = 0
-export CLOCK_HOLD_MARGIN       = 5       # ps
+export CLOCK_HOLD_MARGIN       = 15      # ps, both corners in one session
 export CLOCK_INSERTION_LIMIT   = 350     # ps at SS, every clk_core and clk_cfg sink
 export CLOCK_SKEW_LIMIT        = 80      # ps at every corner
+export CLOCK_SLEW_LIMIT        = 60      # ps at every register and clock gate clock pin, typical corner
 
 # GLOBAL ROUTE
 export MIN_CLOCK_LAYER     = M4

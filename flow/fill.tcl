@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 # FILL
 # Every row gets fill of its own threshold voltage, decaps first.
 set masters {}
-foreach vt $::env(ASAP7_USE_VT) {
+foreach vt [lsort -unique [concat $::env(ASAP7_USE_VT) $::env(CLOCK_VT)]] {
     foreach cell [setting FILL_CELLS] {
         lappend masters ${cell}_ASAP7_75t_[dict get $vt_tags $vt]
     }

@@ -19,6 +19,13 @@ foreach master $::env(SRAM_MASTERS) {
     read_lef $platform/lef/$master.lef
 }
 
+# The clock buffers and gates may come from a faster Vt than the rest of the design. Every stage from the
+# clock tree on reads their views, and no repair takes a cell of them.
+set clock_vts {}
+foreach vt $::env(CLOCK_VT) {
+    if {$vt ni $::env(ASAP7_USE_VT)} { lappend clock_vts $vt }
+}
+
 # LIBERTY
 # The SRAM views are typical only, so both corners read the same file for them.
 define_corners slow fast
@@ -27,6 +34,11 @@ foreach {corner tag} {slow SS fast FF} {
         foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz OA_${vt}_${tag}_nldm_211120.lib.gz \
                           INVBUF_${vt}_${tag}_nldm_220122.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                           SEQ_${vt}_${tag}_nldm_220123.lib] {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_$file
+        }
+    }
+    foreach vt $clock_vts {
+        foreach file [list INVBUF_${vt}_${tag}_nldm_220122.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib] {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_$file
         }
     }
@@ -46,11 +58,20 @@ proc um {value} {
 # Stages after the floorplan open the previous database.
 proc open_stage {name} {
     read_db $::build/$name.odb
+    foreach vt $::clock_vts {
+        set tag [dict get $::vt_tags $vt]
+        if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_$tag] eq "NULL"} {
+            read_lef $::platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+        }
+    }
     set ::block [ord::get_db_block]
     set ::dbu [$::block getDbUnitsPerMicron]
     read_sdc $::env(FLOW_SDC)
     source $::platform/setRC.tcl
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
+    foreach vt $::clock_vts {
+        set_dont_use *_ASAP7_75t_[dict get $::vt_tags $vt]
+    }
 }
 
 proc write_stage {name} {

@@ -9,7 +9,7 @@ CORNERS    = SS TT FF
 # GDS
 # No SRAM of the kit has a GDS layout (fakeregfile_128x64, fakeram7_256x256 and fakeram_256x128 alike), so each
 # stays an empty cell, as the flow does with GDS_ALLOW_EMPTY. Their pins and blockages are in their LEF views.
-VT_TAGS       = $(patsubst %VT,%,$(ASAP7_USE_VT))
+VT_TAGS       = $(sort $(patsubst %VT,%,$(ASAP7_USE_VT) $(CLOCK_VT)))
 CELL_LEFS     = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 CELL_GDS      = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 SRAM_LEFS     = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)

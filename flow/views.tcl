@@ -35,7 +35,7 @@ if {[setting VIEWS_STEP] eq "netlist"} {
 # LIBERTY
 # One corner a session. With several corners loaded, the fast model takes the slow clock-to-output.
 set corner [setting VIEWS_CORNER]
-foreach vt [setting ASAP7_USE_VT] {
+foreach vt [lsort -unique [concat [setting ASAP7_USE_VT] [setting CLOCK_VT]]] {
     foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz \
                       INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
                       SEQ_${vt}_${corner}_nldm_220123.lib] {

@@ -20,6 +20,7 @@ set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set output [setting CLOCK_REPORT]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT]
 set skew_limit [setting CLOCK_SKEW_LIMIT]
+set slew_limit [setting CLOCK_SLEW_LIMIT]
 set clocks {clk_core clk_cfg}
 
 file mkdir [file dirname $output]
@@ -31,7 +32,7 @@ foreach path [list $database $sdc] {
     if {![file exists $path]} { fail "missing input $path" }
 }
 if {$spef ne "" && ![file exists $spef]} { fail "missing input $spef" }
-set tags {slow SS fast FF}
+set tags {slow SS fast FF typical TT}
 if {![dict exists $tags $corner]} { fail "unknown corner $corner, expected one of [dict keys $tags]" }
 set tag [dict get $tags $corner]
 
@@ -39,7 +40,7 @@ set tag [dict get $tags $corner]
 # One corner a session, so that a generated clock's latency is never mixed between corners.
 set platform [setting PLATFORM_DIR]
 suppress_message STA 1212
-foreach vt [setting ASAP7_USE_VT] {
+foreach vt [lsort -unique [concat [setting ASAP7_USE_VT] [setting CLOCK_VT]]] {
     foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz OA_${vt}_${tag}_nldm_211120.lib.gz \
                       INVBUF_${vt}_${tag}_nldm_220122.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                       SEQ_${vt}_${tag}_nldm_220123.lib] {
@@ -62,6 +63,17 @@ if {$spef eq ""} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
+
+    # Nets under the trunk rule are routed on M6 and M7 at double width.
+    lassign [setting CLOCK_TRUNK_WIRE_RC] h_resistance h_capacitance v_resistance v_capacitance
+    set_wire_rc -clock -h_resistance $h_resistance -h_capacitance $h_capacitance \
+        -v_resistance $v_resistance -v_capacitance $v_capacitance
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+            est::estimate_parasitic_net [get_nets [$net getName]]
+        }
+    }
 } else {
     read_spef $spef
 }
@@ -85,6 +97,7 @@ foreach db_inst [[ord::get_db_block] getInsts] {
 }
 
 set arrivals [dict create]
+set over_slew 0
 set seen [dict create]
 set unclocked {}
 foreach pin $candidates {
@@ -92,6 +105,10 @@ foreach pin $candidates {
     if {[dict exists $seen $name]} continue
     dict set seen $name 1
     set inst [get_cells -of_objects $pin]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew < 0} { fail "$name: unparsed slew '$slew'" }
+    if {$slew > $slew_limit} { incr over_slew }
+    if {![info exists slowest] || $slew > [lindex $slowest 0]} { set slowest [list $slew $name] }
     if {[is_gate $inst]} continue
     set reaching [lmap clock [get_property $pin clocks] {get_name $clock}]
     if {![llength $reaching]} { lappend unclocked $name }
@@ -105,11 +122,9 @@ foreach pin $candidates {
         fail "$name ($clock): unparsed or impossible arrival '$value'"
     }
     dict set arrivals $clock $name $value
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew]} { fail "$name: unparsed slew '$slew'" }
-    if {![info exists slowest] || $slew > [lindex $slowest 0]} { set slowest [list $slew $name] }
 }
 
+if {![info exists slowest]} { fail "no register clock pin has a slew" }
 if {[llength $unclocked]} {
     fail "[llength $unclocked] register clock pins are reached by no clock, first [lindex $unclocked 0]"
 }
@@ -140,7 +155,7 @@ foreach clock $clocks {
 lassign [extremes $all] count earliest mean latest first last ranked
 set skew [expr {$latest - $earliest}]
 puts $stream [format "%-10s %6d %9.1f %9.1f %9.1f %9.1f" both $count $earliest $mean $latest $skew]
-puts $stream [format "largest clock-pin slew %.1f ps at %s" {*}$slowest]
+puts $stream [format "largest clock-pin slew %.1f ps at %s, %d pins over %s ps" {*}$slowest $over_slew $slew_limit]
 puts $stream ""
 puts $stream "earliest sinks (ps)"
 foreach {pin value} [lrange $ranked 0 19] { puts $stream [format "  %9.1f  %s" $value $pin] }
@@ -155,6 +170,14 @@ if {$corner eq "slow"} {
         lappend failures [format "insertion %.1f ps at %s, over %s ps" $latest $last $insertion_limit]
     } else {
         puts $stream [format "PASS insertion %.1f ps (limit %s ps)" $latest $insertion_limit]
+    }
+}
+# Clock-pin slew is judged at the typical corner, over the registers and clock gates of every clock.
+if {$corner eq "typical"} {
+    if {[lindex $slowest 0] > $slew_limit} {
+        lappend failures [format "slew %.1f ps at %s, %d pins over %s ps" {*}$slowest $over_slew $slew_limit]
+    } else {
+        puts $stream [format "PASS slew %.1f ps at typical corner (limit %s ps)" [lindex $slowest 0] $slew_limit]
     }
 }
 if {$skew > $skew_limit} {

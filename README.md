@@ -48,7 +48,20 @@ which installs what it needs and runs `make ci`: the bench, coverage and mutants
 
 From a clean checkout on 15 cores the CI run took 31 minutes at commit afead2e (the aim is 20): about 8 for the function checks, most of the rest in timing-driven global placement. It reproduced place-3 exactly.
 
-`make place` runs the flow to the detailed placement and `make cts` on to the clock tree, and every stage is redone when the content of its inputs changes. `make check-clock` measures insertion and skew on the tree, and `make check-clock-bad` shows that this check fails on a database without a tree and on constraints without clk_cfg. Build results go to `build/`.
+## Flow and sign-off
+
+`make final` runs the flow from synthesis through placement, scan, clock tree, global and detailed routing to the filled database, and every stage is redone when the content of its inputs changes. `make gds` streams the layout and `make views` writes the hand-off views (netlist, LEF, and Liberty and SPEF for SS, TT and FF, with the SDC files). Build results go to `build/`.
+
+`make signoff` rebuilds the block to GDS and runs `signoff run signoff/norris_dpda.toml`, which covers both modes (func and shift) at the SS, TT and FF corners. It then runs the project's own checks for what the command does not judge:
+
+| Check | Target | Key in signoff/pending | Bad case that must fail |
+|---|---|---|---|
+| scan shift through all 16 chains on the final netlist (Icarus) | `check-scan` | scan_shift | `check-scan-bad`: a cut and a swapped chain |
+| no control output unknown after the resets (four-state Icarus on the RTL) | `check-xprop` | xprop | `check-xprop-bad`: one reset removed |
+| utilization, SLVT share (at most 32% of cells), spare cells (3% of cell area, 40 um) | `check-cells` | cells | `check-cells-bad` |
+| clk_core and clk_cfg insertion at SS (350 ps) and skew at SS and FF (80 ps) over every sink | `check-clock` | clock_tree | `check-clock-bad` |
+
+A failing own check is open while its key stands in signoff/pending, as the command treats its own items. The SDC sets no slew limit on clock paths, so there is no own clock-slew check. The design is one flat level, so no flat timing across levels is needed.
 
 ## Open items
 
