@@ -17,7 +17,7 @@ CHECK_DB ?= $(BUILD_DIR)/placed.odb
 settings = $(TOOLS) $(foreach name,$(1),$(name)=$(strip $($(name))))
 
 .PHONY: function signoff all synth floorplan global spares stitch place cts groute route final check-floorplan check-floorplan-bad \
-        check-clock check-clock-bad early picture power-sources ci FORCE
+        check-clock check-clock-bad early picture picture-routed power-sources ci FORCE
 all: place
 
 # SYNTHESIS
@@ -209,9 +209,16 @@ power-sources: $(BUILD_DIR)/floorplan.odb
 
 # PICTURE
 picture: $(BUILD_DIR)/placed.odb
-	$(OPENROAD) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	PICTURE_DB=$(BUILD_DIR)/placed.odb PICTURE_BOXES=$(BUILD_DIR)/placed.boxes $(OPENROAD) flow/picture.tcl 2>&1 \
+	    | tee $(LOGS)/picture.log
 	PICTURE_BOXES=$(BUILD_DIR)/placed.boxes PICTURE=runs/placed.png klayout -zz -r flow/picture.py 2>&1 \
 	    | tee -a $(LOGS)/picture.log
+
+picture-routed: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+	PICTURE_DB=$(BUILD_DIR)/final.odb PICTURE_BOXES=$(BUILD_DIR)/final.boxes $(OPENROAD) flow/picture.tcl 2>&1 \
+	    | tee $(LOGS)/picture.log
+	PICTURE_BOXES=$(BUILD_DIR)/final.boxes PICTURE_GDS=$(BUILD_DIR)/final.gds PICTURE_DBU=$$(head -1 $(BUILD_DIR)/final.boxes | cut -d' ' -f6) PICTURE=runs/routed.png \
+	    klayout -zz -r flow/picture.py 2>&1 | tee -a $(LOGS)/picture.log
 
 # CI
 # The checks read the legalized database: cells of a global placement still overlap the SRAM halos.

@@ -56,22 +56,22 @@ The plan was reviewed against the requirements before design work started, by wo
      - A trunk from the northwest pin leaves the west tap about 100 ps ahead of channel 1, and the divider branch 150 ps ahead. Both exceed 80 ps of skew.
      - serious
      - Trunk to the core's centre and a balanced H-tree, every tap and the divider branch matched to the latest tap.
-     - ``make check-clock`` after the clock tree. Run cts-1, placement parasitics: skew 71.6 ps at SS and 63.3 ps at FF, met. Not yet run on the routed layout.
+     - ``make check-clock`` after the clock tree and on the final layout. Run full-1 (tree of cts-1, extracted): skew 104.7 ps at SS, missed, and 63.2 ps at FF. Run cts-2 (our own leaf trees, placement parasitics): 53.4, 45.2 and 47.8 ps at SS, FF and TT. cts-2 is not yet measured on a routed layout.
    * - R10
      - The farthest sinks, about 380 um from the pin, estimate 313 to 362 ps of insertion with the late derate, against a cap of 350 ps.
      - serious
      - LVT BUFx12f or larger on the trunk, M7 for long segments, 200 ps for trunk and H-tree and 100 ps for the leaves.
-     - ``make check-clock`` at SS. Run cts-1: 440.6 ps, missed by 91 ps; the plan's clock tree section gives the cause and the next steps.
+     - ``make check-clock`` at SS. Run full-1 (tree of cts-1, extracted): 438.9 ps, missed by 89 ps. Run cts-2 (SLVT clock cells, our own leaf trees, placement parasitics): 319.6 ps. cts-2 is not yet measured on a routed layout.
    * - R11
      - The store row draws 36 mW on 11,172 um2. With one feed point a bump the drop reads about 5.4%.
      - serious
      - Wide M8 and M9 straps, M7 straps over the row, pads over the row, each pad given as several feed points.
-     - ``signoff run`` ir check with the stated sources. Not yet run: it needs the routed layout.
+     - ``signoff run`` ir check with the stated sources. In run full-1 it did not run, because the workload failed on the final netlist at a wrong bench check of scan_out (since removed).
    * - R12
      - At 0.14 um2 a cell the core is 257 x 160 um, and a Gram store above bank 1 needs 168 um of height.
      - serious
      - The Gram store stands beside the row's east end with its own channel, and the arrangement is checked against the outline from the first synthesis.
-     - Floorplan check in CI and the placed run's picture.
+     - Floorplan check in CI and the placed run's picture. Run full-1 routed this floorplan with no global-route overflow at 56.2% utilization (cells, taps and SRAMs), and sign-off's placement and macro checks pass.
    * - R13
      - On a 50 um grid of spare clusters the centre of a square is 50 um from every cluster along routes.
      - minor

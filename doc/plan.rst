@@ -150,7 +150,7 @@ Structure
 - Buffers above the leaves are BUFx24, leaf buffers BUFx16f and clock gates ICGx8DC, all SLVT. Every stage reads the SLVT views of these cells, and timing repair never takes an SLVT cell, so they stay under 1% of the cells against the specification's 32%.
 - clk_smp gets its own tree from the tree builder, from the west pin.
 
-The nets from the root to the taps carry a non-default rule of double width and spacing on M2 to M7, and are estimated on M6 and M7 at double width (half of those layers' resistance and a fifth more capacitance). Every other clock net is estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's default of 51 ohm/um is nearly three times M5's.
+The nets from the root to the taps carry a non-default rule of double spacing on M2 to M7, and are estimated on M6 and M7. Runs cts-2, route-2 and full-1 used double width as well, which breaks the kit's width rules (a width that is an even multiple of the minimum) and its rectangle-only rule where a wide wire meets a via, so the rule now keeps the default width. The estimate follows, and the tree has not been measured with it yet. Every other clock net is estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's default of 51 ohm/um is nearly three times M5's.
 
 Matching
 ~~~~~~~~

@@ -8,14 +8,16 @@ source [file join [file dirname [info script]] clock_leaf.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
 # TRUNK RULE
-# Double width and spacing on the trunk from M2 to M7. M1 keeps the default, for pin access.
+# Double spacing on the trunk from M2 to M7, at the default width. A wire of twice the minimum width breaks
+# the kit's width rules (M4.W.3 to M6.W.3, an even multiple of the minimum) and its rectangle-only rule at
+# vias. M1 keeps the default spacing, for pin access.
 set tech [[ord::get_db] getTech]
 set widths {}
 set spacings {}
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set factor [expr {[$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7 ? 2 : 1}]
-    lappend widths [$layer getName] [expr {$factor * [microns [$layer getWidth]]}]
+    lappend widths [$layer getName] [microns [$layer getWidth]]
     lappend spacings [$layer getName] [expr {$factor * [microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

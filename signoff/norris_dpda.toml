@@ -76,9 +76,10 @@ reason = "the synchronized core reset enters clk_smp, and the synchronized sampl
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_cfg_n", "rst_smp_n", "core_rst_n_reg", "smp_rst_n_reg"]
-modes = ["shift"]
-reason = "in scan shift every synchronizer flop takes its scan input, so these resets reach the synchronizers only through the deselected input of the scan mux"
+from = ["u_capture.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "each scan chain ends on clk_smp capture flops, whose output reaches its scan_out port; scan_out is a test output, read only in scan shift, where clk_smp and clk_core are one tester clock, and its func-mode toggling is ignored by the chip"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -102,3 +103,8 @@ reason = "DLLx1 lockup latches where a scan chain passes from clk_smp to clk_cor
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the slave ignores protection and byte strobes, and addresses are word aligned"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), as the interface document's port table states, so bit 0 of each response is always 0"

@@ -278,8 +278,6 @@ module norris_dpda_tb;
       end
       if (in_cfg_reset(cfg_edges) && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
         fail("AXI slave active while the register file is in reset");
-      if (scan_out !== 16'h0000)
-        fail("scan_out is not 0 in the RTL");
       if (^{s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq} === 1'bx)
         fail("AXI control output or irq unknown");
     end

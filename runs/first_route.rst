@@ -1,0 +1,51 @@
+First routing
+=============
+
+The first routed runs carry the placed design through global routing, repair, detailed routing and fill. Timing in this record is at SS with both corners loaded in one session, as the flow's repair steps see it. Sign-off figures, one corner a session on extracted parasitics, are in the sign-off section below.
+
+route-1: tree of cts-1
+----------------------
+
+route-1 ran the new groute and route stages on the cts-1 style tree, rebuilt on the placement with the new scan order. Global routing had no overflow and used 20% of the resources (39% of M2, 2% of M7). The repair after it went as follows::
+
+    after global route        WNS -135.0 ps   TNS -3,249 ps
+    after repair_design       WNS  -58.2 ps   (37 slew and 1 capacitance violations)
+    after repair_timing       WNS   +0.3 ps   hold -84.5 ps -> +5.0 ps, 1,143 hold buffers
+    after incremental route   WNS  -87.9 ps   TNS -1,366 ps   hold -32.7 ps
+
+The worst path after the incremental route runs from the channel-operand select register ``u_store.gen_channel[0].u_channel.select_b[4]_reg`` through four buffers of its fanout tree to ``channel1_b[32]_reg``, 87 um away, and the launching register's clock arrives 107 ps after the capturing one's. The tree of cts-1 had been balanced on the M5 estimate, and the global routes of its leaf nets did not keep that balance. The largest hold miss is an artefact of the two-corner session (clk_core to clk_cfg at FF, up to 85 ps), described in the plan's routing section.
+
+Detailed routing took 51 minutes on eight threads and stopped after 64 iterations with 12 markers, all of the rule "Rect Only" on M5, on the non-default-rule trunk nets ``clock_trunk_2``, ``clock_branch_west_run_1`` and ``clock_branch_channel1_run_1``. The fill step then stopped on DPL-0050 (no filler for the LVT rows, since only RVT fill had been listed), and with routing and fill in one stage the routed database was lost. We split them into the stages route and final, and the fill now takes each Vt's own cells.
+
+route-2: tree of cts-2
+----------------------
+
+route-2 runs the same stages on the tree of cts-2. Global routing again had no overflow (20.4% of the resources). The repair went as follows::
+
+    after global route        WNS  -44.3 ps   TNS -1,311 ps
+    after repair_timing       WNS   +0.1 ps   hold -4.7 ps -> +5.2 ps, 27 hold buffers
+    after incremental route   WNS  -49.3 ps   TNS   -360 ps   hold +3.0 ps
+
+The tree of cts-2 needs 40 times fewer hold buffers after global routing than that of cts-1, and the two-corner clk_cfg artefact is gone. The worst path is again a channel-operand select (``select_b[8]_reg`` to ``channel1_b[80]_reg``), now with 48 ps of clock skew against it and 175 ps in one BUFx3 of its fanout tree. In both runs the slack fell by about 50 ps between the repair and the incremental route, since the repair times its new nets on placement estimates until they are routed.
+
+full-1: the first whole sign-off
+--------------------------------
+
+full-1 is one ``make signoff`` in a clean checkout of commit f5081e3, which holds the tree of cts-1. It took two and a half hours on eight threads, beside other runs on the machine: synthesis to placement 32 minutes, clock tree and global routing 28, detailed routing 62 (12 markers from the 14th of 64 iterations on), fill and GDS 2, and the sign-off command 29. It repeated route-1 exactly (734,173 vias, the same 12 markers). The command's verdict::
+
+    SIGNOFF FAIL norris_dpda (not signed off): 17 passed; failed: gatesim, structure, crossings, routing,
+    power, ir, drc, slack, clocks, electrical, record; open: mutants
+
+Passed: lock, size, placement, design, grid, bench, coverage, macros, parasitics, corners, equiv, lvs, exceptions, constrained, sdc, rtl and goals. The misses, with their causes:
+
+- gatesim, power, ir. Every bench run on the final netlist stopped at its first check of ``scan_out``, which the bench held to 0 as the RTL ties it. In the netlist scan_out carries the last flop of each chain. The check was wrong for the netlist and has been taken out of the bench; power and IR drop need the workload on the netlist, so they did not run.
+- structure. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant, since the slave answers only OKAY and SLVERR. They are now listed under [[allow]] with that reason.
+- crossings. The chains now end on clk_smp capture flops, so each scan_out is reached from clk_smp in func mode (11 crossings without an entry). The reset entry for shift mode matched nothing, because the command does not search shift mode. The configuration now has an entry for the scan outputs in func mode and none for resets in shift.
+- routing and drc. All markers sit on the clock trunk's non-default rule of double width: 12 router markers of the rule Rect Only on M5 where a wide wire meets a via, and 13 deck markers of M4.W.3, M5.W.3 and M6.W.3 (a width that is an even multiple of the minimum) and M5.AUX.3 (M5 may not bend). The rule now keeps the default width and doubles only the spacing. This has not been routed yet.
+- slack. Setup -66.8 ps at SS in func mode, 83 endpoints, from ``u_store.gen_channel[0].u_channel.select_a[8]_reg`` to ``channel0_a[73]_reg``, the path of route-1. Hold misses at all corners: in func mode up to 23.8 ps on scan hops between channel registers, and in shift mode up to 60.9 ps from ``smp_rst_n_reg`` into ``u_capture.u_smp_reset_core_sync.stage1_reg``. The flow repairs hold with the func constraints alone, in which that crossing has no hold check, while in shift mode both clocks are one tester clock. scan_out[5] misses output hold by 14.5 ps at FF in shift mode.
+- clocks. Clock-pin slew 161.3 ps at TT (limit 60), 190 of 9,528 pins over, at the spread operand registers of the cts-1 tree. cts-2 was built to fix this.
+- electrical. 214 pins over the Liberty's 320 ps slew at SS (worst 453 ps), and 10 scan ports that meet a flop with no buffer between.
+- record. runs/signoff.csv has no row yet; it is written by a run with ``--record`` once the figures are worth keeping.
+- mutants stay open as listed (24 of 30).
+
+Not run in full-1: power and IR drop (above). The own checks' results are in the section below.
