@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - The store row draws 36 mW on 11,172 um2. With one feed point a bump the drop reads about 5.4%.
      - serious
      - Wide M8 and M9 straps, M7 straps over the row, pads over the row, each pad given as several feed points.
-     - ``signoff run`` ir check with the stated sources. In run full-1 it did not run, because the workload failed on the final netlist at a wrong bench check of scan_out (since removed).
+     - ``signoff run`` ir check with the stated sources. Run full-1's layout (rerun of power and ir with the corrected bench): VDD 2.18%, VSS 3.65% at the southwest corner of the west band, missed; 116.9 mW in the workload.
    * - R12
      - At 0.14 um2 a cell the core is 257 x 160 um, and a Gram store above bank 1 needs 168 um of height.
      - serious

@@ -48,4 +48,28 @@ Passed: lock, size, placement, design, grid, bench, coverage, macros, parasitics
 - record. runs/signoff.csv has no row yet; it is written by a run with ``--record`` once the figures are worth keeping.
 - mutants stay open as listed (24 of 30).
 
-Not run in full-1: power and IR drop (above). The own checks' results are in the section below.
+Not run in full-1: power and IR drop (above). With the bench corrected and the configuration's two entries added, we reran gatesim, power, ir, structure and crossings on full-1's layout (``signoff run --only``, its own output folder)::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  power        4 of 4 items passed     power_mw=116.87 (macros 92.37, clock 7.74, leakage 1.46)
+    PASS  gatesim      22 of 22 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 3.6487 % (at most 3), 25.5 mV at u_capture.ref_ram2.u_macro (6.34, 18.72)
+
+VDD drops 2.18%. The VSS bumps stand half a pitch from the VDD bumps, and the worst VSS point is the southwest corner of the west band, farthest from a VSS feed point.
+
+The own checks then ran on the final database, with the SPEF of ``make views`` for the clock check::
+
+    PASS  scan_shift   CHECK SCAN PASS (52 items): all 16 chains shift their traced length, 594 or 595 flops
+    PASS  xprop        CHECK XPROP PASS (16 items)
+    PASS  cells        utilization 56.19%, SLVT 0 of 85,107 cells, spares 0.63% of cell area, 33.6 um reach
+    FAIL  clock_tree   SS: 334.2 to 438.9 ps, skew 104.7 ps; FF: 216.0 to 279.2 ps, skew 63.2 ps
+
+    FAIL insertion 438.9 ps at u_store.gen_channel[0].u_channel.read_word[502]_reg/CLK, over 350 ps
+    FAIL skew 104.7 ps at slow corner (u_gram.current_entry[0][6]_reg/CLK to
+         u_store.gen_channel[0].u_channel.read_word[502]_reg/CLK), over 80 ps
+
+The routed tree of cts-1 is 33 ps wider at SS than its placement estimate (71.6 ps), and its latest sink is about where cts-1 put it. The tree of cts-2 is the answer to both.
+
+``make views`` then wrote the hand-off views of full-1 in four minutes: the netlist with and without supply pins (13.5 and 25.2 MB), the abstract LEF, a SPEF and a Liberty model for each of SS, TT and FF, and the three SDC files. The models were not read back by any other tool here.

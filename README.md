@@ -8,7 +8,7 @@ The picture is the routed design of run full-1: capture register files in the we
 
 ## Status
 
-The design is routed and streamed, and the whole sign-off has run on it, but it is **not signed off**. Run full-1 is one `make signoff` from a clean checkout of commit f5081e3: it built the block from synthesis to GDS and ran `signoff run` in both modes at SS, TT and FF, and ended SIGNOFF FAIL with 17 checks passed and the misses below. Each miss stands in signoff/pending with its figure and cause. Run route-2 routed the later clock tree of commit d0ec0ad in the work tree. The RTL is frozen (see below).
+The design is routed and streamed, and the whole sign-off has run on it, but it is **not signed off**. Run full-1 is one `make signoff` from a clean checkout of commit f5081e3: it built the block from synthesis to GDS and ran `signoff run` in both modes at SS, TT and FF, and ended SIGNOFF FAIL with 17 checks passed and the misses below. A bench check that was wrong for the final netlist stopped gatesim, power and IR drop there; with it removed and two configuration entries added, a rerun of those checks and of structure and crossings on full-1's layout passed all but IR drop. Each remaining miss stands in signoff/pending with its figure and cause, and the project's own checks pass except the clock tree's. Run route-2 routed the later clock tree of commit d0ec0ad in the work tree. The RTL is frozen (see below).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -24,7 +24,7 @@ The design is routed and streamed, and the whole sign-off has run on it, but it 
 | Outline | 1.6:1, long side east-west, 52% utilization | 271.296 x 169.560 um die (1.600), 51.7% at floorplan, 56.2% routed (cells, taps and SRAMs) | full-1, f5081e3 |
 | Signal layers | M1 to M7 | no signal wire above M7; 0 global-route overflow | full-1, f5081e3 |
 | Routing and DRC | no marker | **12** router markers (Rect Only, M5) and **13** deck markers (M4.W.3, M5.W.3, M6.W.3, M5.AUX.3), all on the double-width clock trunk; LVS passes | full-1, f5081e3 |
-| Static IR drop | at most 3% per rail | not measured in full-1 (the workload failed on the final netlist, see below) | |
+| Static IR drop | at most 3% per rail | VDD 2.18%, VSS **3.65%** at the west band's southwest corner; 116.9 mW in the workload | full-1's layout, rerun of power and ir with the corrected bench |
 | Spare cells | at most 3% of cell area, one within 40 um | 0.63% of cell area after routing; 33.6 um at most from any point to a spare | full-1, f5081e3 (`check-cells`) |
 | Size | about 51,000 placed cells | 85,107 placed cells, 10,377 um2 after routing | full-1, f5081e3 |
 
