@@ -16,7 +16,7 @@ place-4     f5081e3   detailed placement    76,447       9,544      -10.7    -39
 route-1     f5081e3-  detailed routing      85,107       10,377     -87.9    -1,366    -32.7 0       12 router
 full-1      f5081e3   sign-off              85,107       10,377     -66.8    see text  -60.9 0       12 router, 13 deck
 cts-2       d0ec0ad   clock tree            85,131       10,546     -1.1               +5.8
-route-2     d0ec0ad   global routing        85,234       10,558     -49.3    -360      +3.0  0
+route-2     d0ec0ad   detailed routing      85,234       10,558     -49.3    -360      +3.0  0       9 router
 ==========  ========  ====================  ===========  =========  =======  ========  ====  ======  ===============
 
 Cells are standard cells without macros, taps and fill. Cell area is in um2. Synthesis slack is from ``flow/report_timing.tcl`` after slew repair, without wires. Commit 80b8a35 holds the RTL of these runs; the flow and the synthesis settings were not yet committed, and ``synth-2`` onwards ran with the full-adder mapping now in ``flow/synth.tcl``. place-3 adds the buffering of scan_en, whose 9,500 loads the func SDC's case analysis had hidden from repair, and is the committed flow. cts-1 ran on e7df069 with the clock tree scripts, which were not yet committed. From the clock tree on, clocks are propagated, each corner is timed in a session of its own, and Hold is the worst of SS and FF. place-4 is the placement with the new scan order, which CI repeats exactly. route-1 and route-2 give the flow's own figures after global routing (two corners in one session, global-route parasitics), and route-1 ran before the stage split and the clock net names of f5081e3 (marked ``-``). full-1 is one ``make signoff`` from a clean checkout: its WNS and Hold are the sign-off's worst over both modes and three corners on extracted parasitics, and DRC counts the router's markers and the deck's.

@@ -28,6 +28,8 @@ route-2 runs the same stages on the tree of cts-2. Global routing again had no o
 
 The tree of cts-2 needs 40 times fewer hold buffers after global routing than that of cts-1, and the two-corner clk_cfg artefact is gone. The worst path is again a channel-operand select (``select_b[8]_reg`` to ``channel1_b[80]_reg``), now with 48 ps of clock skew against it and 175 ps in one BUFx3 of its fanout tree. In both runs the slack fell by about 50 ps between the repair and the incremental route, since the repair times its new nets on placement estimates until they are routed.
 
+Detailed routing of route-2 took 112 minutes on eight threads on a machine shared with full-1 and a CI run (peak 20.5 GB), and left 9 markers, again all of the rule Rect Only on M5 and again on double-width trunk nets (``clock_hub_out`` and ``clock_branch_2_out``). It wrote 565,977 um of wire and 738,864 vias.
+
 full-1: the first whole sign-off
 --------------------------------
 
@@ -73,3 +75,19 @@ The own checks then ran on the final database, with the SPEF of ``make views`` f
 The routed tree of cts-1 is 33 ps wider at SS than its placement estimate (71.6 ps), and its latest sink is about where cts-1 put it. The tree of cts-2 is the answer to both.
 
 ``make views`` then wrote the hand-off views of full-1 in four minutes: the netlist with and without supply pins (13.5 and 25.2 MB), the abstract LEF, a SPEF and a Liberty model for each of SS, TT and FF, and the three SDC files. The models were not read back by any other tool here.
+
+route-2: sign-off, partly
+-------------------------
+
+``make signoff`` in the work tree then took route-2 (commit d0ec0ad, the tree of cts-2) through fill, GDS and the sign-off command. When this record was written it had reached these results, with the pending list of full-1 in place::
+
+    PASS  size placement structure design grid bench coverage crossings macros parasitics corners lvs
+    PASS  exceptions constrained sdc
+    PASS  clocks       every clock item, clock-pin slew at TT included
+    OPEN  electrical   slew/func/SS: 556 pins over; worst clock_4_1_gate2_3/SE 1.34 ns (at most 0.32)
+                       port_buffers: 11 ports meet logic with no buffer or pad between
+    FAIL  slack        setup/func/SS: -0.055313 ns, 21 of 21481 endpoints miss
+                       hold/func/FF: -0.006469 ns, 26 endpoints; hold/shift/FF: -0.026641 ns, 28 endpoints
+                       (hold at SS and TT in both modes, and output hold, pass)
+
+Against full-1, the tree of cts-2 clears the clock checks, most hold misses and a fifth of the setup TNS. It brings one new slew miss: the 375 copied clock gates hang their SE pins on scan_en after scan_en was buffered, so a few scan_en nets reach 1.34 ns. LVS passes with the copied gates. The rest of this run (equivalence, gate simulation, power, IR drop, DRC, routing and the own checks) had not finished, and the pending list was updated from the items above.

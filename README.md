@@ -13,12 +13,12 @@ The design is routed and streamed, and the whole sign-off has run on it, but it 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Processing of a capture | at most 43,000 clk_core cycles | 42,571 | full-1, f5081e3 (bench on RTL) |
-| clk_core at SS | 941.176 ps, setup slack not negative | **-66.8 ps**, 83 endpoints (channel-operand select fanout); +193 ps at TT, +315 ps at FF | full-1, f5081e3 (sign-off, extracted) |
-| Hold, every corner and mode | not negative | **-20.7 ps** func SS, -23.8 ps func FF (scan hops); **-60.9 ps** shift FF (sampling reset into its clk_core synchronizer) | full-1, f5081e3 |
+| clk_core at SS | 941.176 ps, setup slack not negative | **-55.3 ps**, 21 endpoints (route-2); -66.8 ps, 83 endpoints (full-1); channel-operand selects and merge paths | route-2, d0ec0ad; full-1, f5081e3 (sign-off, extracted) |
+| Hold, every corner and mode | not negative | route-2: SS and TT pass, **-6.5 ps** func FF (scan hops), **-26.6 ps** shift FF (sampling reset into its clk_core synchronizer); full-1: misses at every corner, worst -60.9 ps | route-2, d0ec0ad; full-1, f5081e3 |
 | Setup and hold uncertainty | 3% of each period, 8 ps | as specified in the SDC; sdc, constrained and exceptions pass | full-1, f5081e3 |
 | Port budgets | streams 815 ps in, AXI 1,035 in and 940 out, irq 940 | as specified, from the mean register arrival; port skew 38.9 ps | full-1, f5081e3 |
 | clk_core insertion and skew | at most 350 ps and 80 ps | full-1 (tree of cts-1, extracted): **438.9 ps** at SS, skew **104.7 ps** at SS and 63.2 ps at FF; cts-2: 319.6 ps and 53.4 ps at SS on placement parasitics | full-1, f5081e3 (`check-clock`); cts-2, d0ec0ad |
-| Clock-pin slew | sign-off: 60 ps at TT | full-1: **161 ps**; cts-2: 39.6 ps on placement parasitics | full-1, f5081e3; cts-2, d0ec0ad |
+| Clock-pin slew | sign-off: 60 ps at TT | route-2: sign-off's clocks check passes; full-1: **161 ps** | route-2, d0ec0ad; full-1, f5081e3 |
 | Modes, scan, clock gating | func and shift, 16 chains, gating | both modes timed; 16 chains of 594 to 595 flops, 11 lockup latches, every chain shifts its pattern on the final netlist; 36 clock gates in the RTL | full-1, f5081e3 (`check-scan`) |
 | SLVT share | at most 32% of cells | 0 of 85,107 cells (full-1); 765 clock cells, 0.9% (cts-2) | full-1, f5081e3 (`check-cells`); cts-2, d0ec0ad |
 | Outline | 1.6:1, long side east-west, 52% utilization | 271.296 x 169.560 um die (1.600), 51.7% at floorplan, 56.2% routed (cells, taps and SRAMs) | full-1, f5081e3 |
@@ -74,8 +74,8 @@ A failing own check is open while its key stands in signoff/pending, as the comm
 
 Open items stand in signoff/pending with their figures and causes. In short:
 
-- Timing after routing: setup -66.8 ps at SS on the channel-operand selects, hold misses on scan hops (func) and on the sampling reset's clk_core synchronizer (shift), and 214 slew misses. The flow has no repair stage on the routed layout yet; that ECO stage, with hold repaired under the shift constraints too, is the next step.
-- The clock tree of full-1 misses insertion, skew and clock-pin slew. The tree of cts-2 meets all three on placement parasitics and has been routed (route-2), but has not yet been through a whole sign-off run.
+- Timing after routing: setup -55.3 ps at SS on the channel-operand selects and merge paths, hold misses at FF on scan hops (func) and on the sampling reset's clk_core synchronizer (shift), and slew misses, most on the copied clock gates' scan enable. The flow has no repair stage on the routed layout yet; that ECO stage, with hold repaired under the shift constraints too, is the next step.
+- The clock tree of full-1 misses insertion, skew and clock-pin slew. The tree of cts-2 meets all three on placement parasitics, and routed (route-2) it passes sign-off's clocks check; its own check on the routed layout and the rest of route-2's sign-off had not finished at this commit.
 - The clock trunk's double-width rule caused every routing and DRC marker of full-1. The rule now keeps the default width; this has not been routed yet.
 - Scan ports have no buffers, and runs/signoff.csv has no row yet.
 - Mutants catch 24 or 25 of 30 in the full draw against 26 required (one equivalence proof sometimes times out on a loaded machine); each survivor is listed with the reason that the ports cannot show it.
