@@ -84,10 +84,12 @@ route-2: sign-off, partly
     PASS  size placement structure design grid bench coverage crossings macros parasitics corners lvs
     PASS  exceptions constrained sdc
     PASS  clocks       every clock item, clock-pin slew at TT included
+    PASS  power        4 of 4 items passed
+    PASS  equiv        6 of 6 items passed (the 375 copied clock gates included)
     OPEN  electrical   slew/func/SS: 556 pins over; worst clock_4_1_gate2_3/SE 1.34 ns (at most 0.32)
                        port_buffers: 11 ports meet logic with no buffer or pad between
     FAIL  slack        setup/func/SS: -0.055313 ns, 21 of 21481 endpoints miss
                        hold/func/FF: -0.006469 ns, 26 endpoints; hold/shift/FF: -0.026641 ns, 28 endpoints
                        (hold at SS and TT in both modes, and output hold, pass)
 
-Against full-1, the tree of cts-2 clears the clock checks, most hold misses and a fifth of the setup TNS. It brings one new slew miss: the 375 copied clock gates hang their SE pins on scan_en after scan_en was buffered, so a few scan_en nets reach 1.34 ns. LVS passes with the copied gates. The rest of this run (equivalence, gate simulation, power, IR drop, DRC, routing and the own checks) had not finished, and the pending list was updated from the items above.
+Against full-1, the tree of cts-2 clears the clock checks, most hold misses and a fifth of the setup TNS. It brings one new slew miss: the 375 copied clock gates hang their SE pins on scan_en after scan_en was buffered, so a few scan_en nets reach 1.34 ns. LVS and equivalence pass with the copied gates. The rest of this run (gate simulation, IR drop, DRC, routing, mutants and the own checks) had not finished, and the pending list was updated from the items above.

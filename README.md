@@ -75,7 +75,7 @@ A failing own check is open while its key stands in signoff/pending, as the comm
 Open items stand in signoff/pending with their figures and causes. In short:
 
 - Timing after routing: setup -55.3 ps at SS on the channel-operand selects and merge paths, hold misses at FF on scan hops (func) and on the sampling reset's clk_core synchronizer (shift), and slew misses, most on the copied clock gates' scan enable. The flow has no repair stage on the routed layout yet; that ECO stage, with hold repaired under the shift constraints too, is the next step.
-- The clock tree of full-1 misses insertion, skew and clock-pin slew. The tree of cts-2 meets all three on placement parasitics, and routed (route-2) it passes sign-off's clocks check; its own check on the routed layout and the rest of route-2's sign-off had not finished at this commit.
+- The clock tree of full-1 misses insertion, skew and clock-pin slew. The tree of cts-2 meets all three on placement parasitics, and routed (route-2) it passes sign-off's clocks, equivalence and LVS checks; its own check on the routed layout and the rest of route-2's sign-off had not finished at this commit.
 - The clock trunk's double-width rule caused every routing and DRC marker of full-1. The rule now keeps the default width; this has not been routed yet.
 - Scan ports have no buffers, and runs/signoff.csv has no row yet.
 - Mutants catch 24 or 25 of 30 in the full draw against 26 required (one equivalence proof sometimes times out on a loaded machine); each survivor is listed with the reason that the ports cannot show it.
