@@ -39,6 +39,31 @@ Sweeps. Each sweep reads words 0 to 511, one a cycle, and each lane accumulates 
 
 The 17th operand is the observation sample y[j]. It is read from the observation capture RAMs beside word j and delayed to meet the selected terms at each lane's operand register.
 
+Store control copies
+~~~~~~~~~~~~~~~~~~~~
+
+Each channel's merge and operand multiplexers take their controls from registers of their own. In the frozen RTL one register drove each control bit for both channels: merge_term[3][3] the 512 half-selects of the two merges, and each bit of select_a_stage[3] and select_b_stage[3] the operand selectors of both channels. The channels' macros stand 87 um apart, so each of these bits crossed the store row through a buffer tree. They gave the worst setup paths of the routed runs (func, SS):
+
+- route-2: -55.3 ps at 21 endpoints. The worst path runs from the merge-half register in channel 0 to merge_word[42] in channel 1, and the select registers miss by up to 37.6 ps at channel 1's operand registers.
+- full-1: -66.8 ps at 83 endpoints, on the same paths.
+
+The copies are loaded from the stage before, so each holds the value of the register that it replaces in every cycle, and the store's latency is unchanged. merge_term[3] still drives the macro enables and build_done. The third select stage is gone, since the copies take its place.
+
+==================  ===================  ==================  ==========================================
+Copy                Loaded from          Copies in channel   Load of each copy
+==================  ===================  ==================  ==========================================
+merge_hi_copy       merge_term[2][3]     4 (64-bit slices)   64 multiplexers of the old half-word
+merge_slot_copy     merge_term[2][2:0]   1                   8 slot decoders of 32 multiplexers each
+select_a_copy       select_a_stage[2]    4 (bytes)           up to 64 multiplexers (select bit 0)
+select_b_copy       select_b_stage[2]    4 (bytes)           up to 64 multiplexers (select bit 0)
+==================  ===================  ==================  ==========================================
+
+merge_slot is copied once a channel because the flat netlist had merged the two channels' slot decoders, so that each decoded slot drove 64 words in both channels. Its worst path had 24 ps of slack in route-2. operand_enable is not copied. It drives the two operand clock gates and their leaf copies, and its worst path had 448 ps of slack in route-2.
+
+Yosys merges flops with equal inputs (opt_merge) and equal bits of one register (wreduce), and a keep attribute on a net stops neither. Each slice's copies are therefore written in an always_ff of their own with a keep attribute, which the SystemVerilog reader places on the flops, so that copies of one bit never sit in one register. Synthesis still folds the stage-3 merge register into one of the copies, which then also drives the macro enables and build_done. These paths had at least 224 ps of slack in route-2.
+
+The copies add 206 flops and take 24 select flops away (synthesis of this RTL: 75,640 cells against 75,316). Their effect on timing is recorded with the first routed run that contains them.
+
 Cycle budget
 ~~~~~~~~~~~~
 

@@ -10,13 +10,13 @@ module dpda_channel #(
   input  logic               access_write,
   input  logic [7:0]         access_address,
 
-  input  logic               merge_hi,         // valid with the old word in read_word
+  input  logic [3:0]         merge_hi,         // one a 64-bit slice, valid with the old word in read_word
   input  logic [2:0]         merge_slot,
   input  logic [31:0]        merge_sample,
 
   input  logic               operand_enable,
-  input  logic [LANES*4-1:0] select_a,
-  input  logic [LANES*4-1:0] select_b,
+  input  logic [3:0][LANES*4-1:0] select_a,  // one a byte of every operand
+  input  logic [3:0][LANES*4-1:0] select_b,
   output logic [LANES*32-1:0] operand_a,
   output logic [LANES*32-1:0] operand_b
 );
@@ -68,7 +68,9 @@ module dpda_channel #(
   logic [255:0] old_half;
   logic [255:0] merged;
 
-  assign old_half = merge_hi ? read_word[511:256] : read_word[255:0];
+  for (genvar slice = 0; slice < 4; slice++) begin : gen_merge_slice
+    assign old_half[64*slice +: 64] = merge_hi[slice] ? read_word[256 + 64*slice +: 64] : read_word[64*slice +: 64];
+  end
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -91,9 +93,11 @@ module dpda_channel #(
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    always_ff @(posedge operand_clk) begin
-      operand_a[32*lane +: 32] <= read_word[32*select_a[4*lane +: 4] +: 32];
-      operand_b[32*lane +: 32] <= read_word[32*select_b[4*lane +: 4] +: 32];
+    for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
+      always_ff @(posedge operand_clk) begin
+        operand_a[32*lane + 8*slice +: 8] <= read_word[32*select_a[slice][4*lane +: 4] + 8*slice +: 8];
+        operand_b[32*lane + 8*slice +: 8] <= read_word[32*select_b[slice][4*lane +: 4] + 8*slice +: 8];
+      end
     end
   end
 

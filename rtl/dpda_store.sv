@@ -70,8 +70,8 @@ module dpda_store #(
   logic [2:1]         sweep_valid_stage;
   logic [4:1]         bank_stage;
   logic [3:1]         odd_stage;
-  logic [LANES*4-1:0] select_a_stage [1:3];
-  logic [LANES*4-1:0] select_b_stage [1:3];
+  logic [LANES*4-1:0] select_a_stage [1:2];
+  logic [LANES*4-1:0] select_b_stage [1:2];
   logic [LANES-1:0]   select_y_stage [1:4];
   logic               operand_enable;
 
@@ -91,10 +91,8 @@ module dpda_store #(
     select_a_stage[1] <= select_a;
     select_b_stage[1] <= select_b;
     select_y_stage[1] <= select_y;
-    for (int stage = 2; stage <= 3; stage++) begin
-      select_a_stage[stage] <= select_a_stage[stage-1];
-      select_b_stage[stage] <= select_b_stage[stage-1];
-    end
+    select_a_stage[2] <= select_a_stage[1];
+    select_b_stage[2] <= select_b_stage[1];
     for (int stage = 2; stage <= 4; stage++) begin
       select_y_stage[stage] <= select_y_stage[stage-1];
     end
@@ -133,6 +131,10 @@ module dpda_store #(
     logic access_lo;
     logic access_hi;
     logic [7:0] access_address;
+    logic [2:0] merge_slot_copy;
+    logic [3:0] merge_hi_copy;                  // one for each 64-bit slice of the half-word
+    logic [3:0][LANES*4-1:0] select_a_copy;     // one for each byte of the operands
+    logic [3:0][LANES*4-1:0] select_b_copy;
 
     assign build_read = build_valid && build_index[8] == 1'(channel);
     assign build_write = merge_valid[3] && merge_index[3][8] == 1'(channel);
@@ -150,6 +152,25 @@ module dpda_store #(
       end
     end
 
+    // CONTROL COPIES
+    // Each channel and slice loads its own copy of the merge and operand
+    // controls, so that no register drives both channels, whose macros stand
+    // 87 um apart. The keep sits on each always_ff because yosys merges equal
+    // flops even when their nets carry keep.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      merge_slot_copy <= merge_term[2][2:0];
+    end
+
+    for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
+      (* keep *)
+      always_ff @(posedge clk) begin
+        merge_hi_copy[slice] <= merge_term[2][3];
+        select_a_copy[slice] <= select_a_stage[2];
+        select_b_copy[slice] <= select_b_stage[2];
+      end
+    end
+
     dpda_channel #(
       .LANES (LANES)
     ) u_channel (
@@ -159,12 +180,12 @@ module dpda_store #(
       .access_hi      (access_hi),
       .access_write   (build_write),
       .access_address (access_address),
-      .merge_hi       (merge_term[3][3]),
-      .merge_slot     (merge_term[3][2:0]),
+      .merge_hi       (merge_hi_copy),
+      .merge_slot     (merge_slot_copy),
       .merge_sample   (merge_sample[3]),
       .operand_enable (operand_enable),
-      .select_a       (select_a_stage[3]),
-      .select_b       (select_b_stage[3]),
+      .select_a       (select_a_copy),
+      .select_b       (select_b_copy),
       .operand_a      (operand_a[channel]),
       .operand_b      (operand_b[channel])
     );

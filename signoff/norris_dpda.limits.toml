@@ -71,3 +71,8 @@ figure = "die_aspect"               # 1.6:1, long side east-west
 value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 271.296 x 169.560 um, 52% starting utilization
+min = 45990
+max = 46010
