@@ -203,7 +203,23 @@ The synchronized reset is released two or three cycles of its own clock after th
 Timing of a capture
 -------------------
 
-Processing takes at most 43,000 clk_core cycles at LANES = 3. The testbench measures it as capture_cycles: clk_core cycles from the first clk_core rising edge after the clk_smp edge that stores the capture's last sample, to the clk_core edge at which irq rises. The count so includes the crossing into clk_core and the irq register.
+Processing takes at most 43,000 clk_core cycles at LANES = 3. Its schedule is fixed, and the term table, the coefficients, ACCUMULATE and the samples do not change it. The times below count rising edges from edge S, the clk_smp edge that stores the capture's last sample (its valid is high there). "After" means strictly later.
+
+==================================================  ==========================================================
+Event                                               Edge
+==================================================  ==========================================================
+Last sample written, completion sent to the core    clk_smp edge S + 1
+Completion taken by the core                        edge C, the first clk_core edge after clk_smp edge S + 1
+End of processing                                   clk_core edge C + 42,563
+DONE set, BUSY cleared                              second clk_cfg edge after clk_core edge C + 42,563
+irq high                                            third clk_cfg edge after clk_core edge C + 42,563
+==================================================  ==========================================================
+
+The 42,563 cycles are 2 for the synchronizer's second stage and the sequencer, 16,423 for the build (16,384 term samples and 39 cycles of generator, filter and store pipeline), 5 to load the first sweep's operand selections, 51 sweeps of 512 cycles, and 21 for the lane pipeline, the last three Gram store adds and the sequencer. Since clk_cfg rises on every second clk_core edge, irq rises 42,568 or 42,569 clk_core cycles after edge C.
+
+Edge C is exact in a simulation without delays. In silicon the synchronizer can take the completion one clk_core edge later when the edges of the two clocks come close, and DONE and irq can then come one clk_cfg cycle later.
+
+The testbench measures capture_cycles, the clk_core cycles from the first clk_core edge after clk_smp edge S to the clk_core edge at which irq rises, which includes the crossing. It also checks that irq rises at the edge given above in every capture that it completes with IRQ_ENABLE.DONE set.
 
 Scan
 ----

@@ -25,6 +25,7 @@ module norris_dpda_tb;
   localparam int STATUS_SMP_RESET = 8;
 
   localparam int PROCESS_LIMIT = 43000;   // clk_core cycles, the specification's bound
+  localparam int PROCESS_CYCLES = 42563;  // clk_core edges from taking the completion to the end of processing
   localparam int REGISTER_READ_LIMIT = 4;
   localparam int RESULT_LIMIT = 16;
   localparam int ACCEPT_LIMIT = 24;       // own bound on an accept or write response, to catch a hang
@@ -664,6 +665,7 @@ module norris_dpda_tb;
   bit playing;
   int play_index;
   longint play_start_edge;
+  longint capture_last_edge;      // clk_smp edge of the capture's last sample, -1 when not known
   int play_last_index;
   realtime play_last_time;
   longint play_last_core_edges;
@@ -715,6 +717,7 @@ module norris_dpda_tb;
     play_index = 0;
     play_start_edge = smp_edges + 1;
     play_last_index = last_index;
+    capture_last_edge = last_index < 0 ? -1 : play_start_edge + last_index;
     play_last_seen = 0;
     drive_entry(0);
     playing = 1;
@@ -726,6 +729,48 @@ module norris_dpda_tb;
     playing = 0;
     drive_idle_stream();
   endtask
+
+  // PROCESSING TIME
+  // The last sample is written one clk_smp edge after the edge that presents
+  // it, and the first clk_core edge after that takes the completion. Both
+  // clocks have their edges on whole picoseconds. The chip's clk_cfg rises on
+  // the odd clk_core edges.
+
+  function automatic longint whole_ps(real time_ns);
+    return longint'(time_ns * 1000.0);
+  endfunction
+
+  function automatic longint core_edge_ps(longint number);
+    return whole_ps(real'(number) * core_period);
+  endfunction
+
+  // irq edge of a capture whose completion is taken at the given clk_core edge
+  function automatic longint irq_edge(longint taken);
+    longint finished;
+    finished = taken + PROCESS_CYCLES;
+    return finished + (finished % 2 == 1 ? 2 : 1) + 4;
+  endfunction
+
+  // A completion written in the time step of a clk_core edge may be taken at
+  // that edge or the next, so both are allowed there.
+  function automatic void check_processing_time(string where);
+    longint written_ps;
+    longint taken;
+    longint expected;
+    if (capture_last_edge < 0) return;
+    written_ps = whole_ps(smp_phase + real'(capture_last_edge) * smp_period);
+    taken = longint'(real'(written_ps) / (core_period * 1000.0));
+    while (taken > 1 && core_edge_ps(taken - 1) > written_ps) taken--;
+    while (core_edge_ps(taken) <= written_ps) taken++;
+    expected = irq_edge(taken);
+    if (core_edge_ps(taken - 1) == written_ps && irq_rise_core_edge == irq_edge(taken - 1)) expected = irq_rise_core_edge;
+    if (irq_rise_core_edge == expected)
+      note($sformatf("%s: irq at clk_core edge %0d, %0d after the completion was taken", where, irq_rise_core_edge,
+                     irq_rise_core_edge - taken));
+    else
+      fail($sformatf("%s: irq rose at clk_core edge %0d, expected %0d (completion taken at edge %0d)", where,
+                     irq_rise_core_edge, expected, taken));
+  endfunction
 
   // EXPECTED GRAM STORE
 
@@ -856,6 +901,7 @@ module norris_dpda_tb;
       if (shadow_irq_enable && expect_done) begin
         ticks(64);
         if (irq_rises != rises) begin
+          check_processing_time(where);
           read_status(status);
           break;
         end
@@ -1020,6 +1066,7 @@ module norris_dpda_tb;
       end
     end
 
+    check_processing_time(where);
     read_status(status);
     if (status != STATUS_DONE)
       fail($sformatf("%s: STATUS %08h after processing, expected DONE alone", where, status));
@@ -1286,10 +1333,11 @@ module norris_dpda_tb;
     axi_write(ADDR_STATUS, STATUS_DONE, response);
     ticks(8);
     read_status(status);
-    if (irq_rises != rises)
+    if (irq_rises != rises) begin
       note($sformatf("%s: accepted %0d cycles from the irq edge, STATUS %08h", where,
                      write_accept_edge - irq_rise_cfg_edge, status));
-    else
+      check_processing_time(where);
+    end else
       note($sformatf("%s: no irq edge, STATUS %08h", where, status));
     if (response != OKAY || status & STATUS_BUSY) fail($sformatf("%s: STATUS %08h", where, status));
     if (!(status & STATUS_DONE) && irq_rises == rises) fail($sformatf("%s: DONE was lost", where));
@@ -1875,6 +1923,7 @@ module norris_dpda_tb;
     end
     load_case("random_6", 0);
     write_case_table();
+    write_irq_enable(1);
     run_capture(0, "after START crossings");
   endtask
 
@@ -1928,6 +1977,7 @@ module norris_dpda_tb;
     if (masks[0] != 4) begin
       load_case("random_5", 0);
       write_case_table();
+      write_irq_enable(1);
       run_capture(0, "after completion crossings");
     end
   endtask
@@ -2056,6 +2106,8 @@ module norris_dpda_tb;
       fail($sformatf("%s: results match no start from cycle %0d to %0d", where, accepted, window_last));
     end else begin
       note($sformatf("%s: accepted at cycle %0d, capture started at %0d", where, accepted, starts_mem[found]));
+      capture_last_edge = play_start_edge + capture_last(int'(starts_mem[found]));
+      check_processing_time(where);
       expect_capture(found, accumulate);
     end
   endtask
