@@ -238,3 +238,46 @@ ci:
 	$(MAKE) early
 include flow/views.mk
 include flow/checks.mk
+
+# REVISION B
+# The respin's RTL is revision A's with the patches in eco/ applied to a copy under the build folder: the
+# overflow flag alone (flag), then the skip of the capture's ends on top of it (revb). Each copy is
+# synthesized with the same script as revision A.
+ECO_PATCHES_flag = eco/flag.patch
+ECO_PATCHES_revb = eco/flag.patch eco/skip.patch
+
+$(BUILD_DIR)/rtl_flag/design.json $(BUILD_DIR)/rtl_revb/design.json: $(BUILD_DIR)/rtl_%/design.json: design.json \
+    $(RTL_FILES) eco/flag.patch eco/skip.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	for patch in $(ECO_PATCHES_$*); do patch -d $(@D) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["files"] = [sys.argv[1] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	    json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(@D)
+
+$(BUILD_DIR)/synth_flag/synth.v $(BUILD_DIR)/synth_revb/synth.v: $(BUILD_DIR)/synth_%/synth.v: \
+    $(BUILD_DIR)/rtl_%/design.json $(wildcard flow/synth*)
+	@mkdir -p $(LOGS) $(@D)
+	DESIGN_JSON=$< SYNTH_OUTPUT_DIR=$(@D) SYNTH_THREADS=$(NUM_CORES) yosys -c flow/synth.tcl 2>&1 \
+	    | tee $(LOGS)/synth_$*.log > /dev/null
+	@tail -8 $(@D)/synth_stat.txt
+
+synth-flag: $(BUILD_DIR)/synth_flag/synth.v
+synth-revb: $(BUILD_DIR)/synth_revb/synth.v
+
+# The respin's changes rewire spare cells of revision A's final database and route only the nets that they touch.
+$(BUILD_DIR)/eco_flag.odb: $(BUILD_DIR)/final.odb flow/eco_flag.tcl
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	$(OPENROAD) flow/eco_flag.tcl 2>&1 | tee $(LOGS)/eco_flag.log
+	@cat $(BUILD_DIR)/reports/eco_flag.rpt
+
+$(BUILD_DIR)/eco_skip.odb: $(BUILD_DIR)/eco_flag.odb flow/eco_skip.tcl
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	$(OPENROAD) flow/eco_skip.tcl 2>&1 | tee $(LOGS)/eco_skip.log
+	@cat $(BUILD_DIR)/reports/eco_skip.rpt
+
+eco-flag: $(BUILD_DIR)/eco_flag.odb
+eco-skip: $(BUILD_DIR)/eco_skip.odb
+
+.PHONY: synth-flag synth-revb eco-flag eco-skip

@@ -131,12 +131,13 @@ Bit  Name        Access  Meaning
 1    DONE        W1C     processing finished; set with BUSY falling, cleared by writing 1
 2    CORE_RESET  RO      the core logic is in reset
 3    SMP_RESET   RO      the sampling logic is in reset
-7    OVERFLOW    RO      reserved for the respin's overflow flag, reads 0
+7    OVERFLOW    RO/W1C  revision B: an add into the Gram store overflowed (see Revision B). Revision A:
+                         reserved, reads 0
 ===  ==========  ======  ================================================================================
 
 TERM k: ORDER 0, 1, 2 and 3 select p = 1, 3, 5 and 7. LAG is l, ENV_LAG is m and SHIFT is s, each from 0 to 7.
 
-Reset values: CONTROL 0, STATUS.DONE 0, IRQ_ENABLE 0. TERM k resets to p = 1, l = k mod 8, m = 0, s = 0 for k < 8 and to p = 3, l = k - 8, m = k - 8, s = 0 for k >= 8, so that the block can run straight after reset. COEF0 to COEF6 reset to a half-band response with unity gain at DC: 16384, 10276, -2931, 1266, -521, 178 and -76.
+Reset values: CONTROL 0, STATUS.DONE 0, IRQ_ENABLE 0, and in revision B STATUS.OVERFLOW 0, which only rst_core_n resets. TERM k resets to p = 1, l = k mod 8, m = 0, s = 0 for k < 8 and to p = 3, l = k - 8, m = k - 8, s = 0 for k >= 8, so that the block can run straight after reset. COEF0 to COEF6 reset to a half-band response with unity gain at DC: 16384, 10276, -2931, 1266, -521, 178 and -76.
 
 RESULT word w of entry p: w = 0 is the real part's bits 31:0, w = 1 its bits 63:32, w = 2 the imaginary part's bits 31:0 and w = 3 its bits 63:32. A read returns the entry as it is in the Gram store. Writes to words 0, 1 and 2 of any entry go to a staging register, and a write to word 3 of entry p writes the staging register and the new word together into entry p. Firmware can so preset an entry, for example to zero the store or to test the respin's overflow flag.
 
@@ -225,3 +226,49 @@ Scan
 ----
 
 In functional mode scan_en must be 0 and scan_in is ignored. The chains are inserted by the layout flow: 16 chains, balanced in length, scan_in[i] to scan_out[i]. Scan flip-flops of the kit have only an inverted output, so a chain can invert the data it shifts. The RTL ties scan_out to 0.
+
+Revision B
+----------
+
+Revision B is the metal-only respin of revision A. Its ports, register map and processing schedule are those of revision A, and it adds two changes:
+
+- The lanes leave out decimated samples 0 to 5 and 506 to 511 of every capture, where the filter runs off the ends of the capture.
+- STATUS.OVERFLOW, a sticky flag for an add into the Gram store that overflows.
+
+The skip waits on the observation receiver's decision on pre-rolling its capture. The flag is made first, so that without the skip revision B has the flag alone and revision A's sums.
+
+Skipped samples
+~~~~~~~~~~~~~~~
+
+Each of the 152 sums runs over j from 6 to 505 in place of 0 to 511. Terms, filter outputs u_k[j] and observation samples y[j] are formed as in revision A, so every entry, Gram product and cross-correlation alike, is revision A's sum less the twelve products at j = 0 to 5 and j = 506 to 511. The skip holds in every sweep and for any term table and coefficients. With LAG or ENV_LAG at 7, outputs 6 to 8 are still summed and still carry the zeros that stand for samples before the capture (2j - 11 < 7).
+
+The accumulators restart and hand over their sums exactly as in revision A, and the skip changes neither the timing of a capture nor DONE, BUSY and irq.
+
+Overflow flag
+~~~~~~~~~~~~~
+
+An add of a capture's sum into an entry overflows when, in the real or the imaginary part, the old value and the capture's sum have the same sign and the 64-bit two's complement result has the other. The entry wraps as in revision A. With ACCUMULATE 0 the old value is taken as zero, so no add overflows. Because a capture's sum fits in 42 bits, only an entry preset through the results window can in practice come near the limit.
+
+OVERFLOW is set by an overflow in any entry and either part, and stays set until a STATUS write with bit 7 at 1 clears it or rst_core_n resets it. A write with bit 7 at 0 leaves it unchanged, and DONE and OVERFLOW can be cleared by one write. rst_cfg_n does not change it. It is set during the Gram store adds, before DONE is set, so a STATUS read that returns DONE for a capture also returns that capture's OVERFLOW. A clearing write takes effect in the clk_cfg cycle in which the slave executes it, ahead of its response.
+
+In the table, S is the capture's sum for the preset part: revision A's sum in a build without the skip, the sum over j from 6 to 505 with it.
+
+======================================================  ======================================================================
+Request                                                 Outcome
+======================================================  ======================================================================
+STATUS read while OVERFLOW is set                       bit 7 reads 1. A read does not clear it
+STATUS read after a clearing write                      bit 7 reads 0 until a later add overflows
+STATUS read in the clk_cfg cycle of an overflow         bit 7 reads 0 or 1. A later read returns 1
+Overflow in the clk_cfg cycle of a clearing write       OVERFLOW stays set, whichever clk_core cycle of it the add falls in
+Overflow before the clk_cfg cycle of a clearing write   OVERFLOW is cleared
+Clearing write while CORE_RESET                         OKAY. OVERFLOW is 0, held so by the core reset
+rst_core_n while OVERFLOW is set                        a STATUS read that returns CORE_RESET 1 returns OVERFLOW 0, and it
+                                                        stays 0 after the reset
+rst_cfg_n while OVERFLOW is set                         OVERFLOW stays set. A clearing write in flight may or may not take
+                                                        effect
+ACCUMULATE 1, part preset to 2^63 - 1 - S               the part reaches 2^63 - 1, OVERFLOW is unchanged
+ACCUMULATE 1, part preset to 2^63 - S                   the part wraps to -2^63 and OVERFLOW is set
+ACCUMULATE 1, part preset to -2^63 - S                  the part reaches -2^63, OVERFLOW is unchanged
+ACCUMULATE 1, part preset to -2^63 - 1 - S              the part wraps to 2^63 - 1 and OVERFLOW is set
+ACCUMULATE 0, any preset                                the entry is replaced, OVERFLOW is unchanged
+======================================================  ======================================================================

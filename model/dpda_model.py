@@ -10,6 +10,13 @@ MASK64 = (1 << 64) - 1
 ID_VALUE = 0x44504441
 DEFAULT_COEFS = [16384, 10276, -2931, 1266, -521, 178, -76]
 
+# Revision A, the flag alone (the respin's overflow flag on revision A), and revision B (the flag and the
+# skip of the capture's ends).
+REVISIONS = ("A", "flag", "B")
+SKIPPED_FIRST = 6           # decimated samples 0 to 5 are skipped in revision B
+SKIPPED_LAST = 506          # and 506 to 511
+STATUS_OVERFLOW = 1 << 7
+
 
 # REGISTER FIELDS
 
@@ -131,6 +138,24 @@ def halfband(t, coefs):
 
 # SUMS AND STORE
 
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision %r" % (revision,))
+
+
+def accumulated_samples(revision):
+    """Range of decimated samples that the lanes accumulate."""
+    check_revision(revision)
+    if revision == "B":
+        return range(SKIPPED_FIRST, SKIPPED_LAST)
+    return range(OUTPUTS)
+
+
+def has_flag(revision):
+    check_revision(revision)
+    return revision != "A"
+
+
 def conj_product_sum(a, b):
     real = int(np.sum(a[:, 0] * b[:, 0] + a[:, 1] * b[:, 1]))
     imag = int(np.sum(a[:, 0] * b[:, 1] - a[:, 1] * b[:, 0]))
@@ -141,8 +166,10 @@ def decimated_terms(x, terms, coefs):
     return [halfband(basis_term(x, terms[k]), coefs) for k in range(TERMS)]
 
 
-def capture_sums(x, y, terms, coefs):
-    u = decimated_terms(x, terms, coefs)
+def capture_sums(x, y, terms, coefs, revision="A"):
+    kept = accumulated_samples(revision)
+    u = [term[kept.start:kept.stop] for term in decimated_terms(x, terms, coefs)]
+    y = y[kept.start:kept.stop]
     sums = [None] * ENTRIES
     for a in range(TERMS):
         for b in range(a, TERMS):
@@ -162,6 +189,41 @@ def store_update(store, sums, accumulate):
     return updated
 
 
+def signed64(value):
+    value &= MASK64
+    return value - (1 << 64) if value >> 63 else value
+
+
+def add_overflows(old, new):
+    """A 64-bit two's complement add of a capture's sum to a stored part leaves the range."""
+    total = signed64(old) + new
+    return not -(1 << 63) <= total < (1 << 63)
+
+
+def store_overflow(store, sums, accumulate):
+    """Some add of a capture into the store overflows, in a real or an imaginary part.
+
+    With ACCUMULATE 0 the old entry is replaced by zero, so no add overflows.
+    """
+    if not accumulate:
+        return False
+    return any(add_overflows(old[0], new[0]) or add_overflows(old[1], new[1]) for old, new in zip(store, sums))
+
+
+def overflow_after_capture(flag, store, sums, accumulate, revision):
+    """STATUS.OVERFLOW after a capture's adds; it reads 0 in revision A."""
+    if not has_flag(revision):
+        return False
+    return flag or store_overflow(store, sums, accumulate)
+
+
+def status_word(busy, done, core_reset, smp_reset, overflow, revision):
+    word = int(busy) | int(done) << 1 | int(core_reset) << 2 | int(smp_reset) << 3
+    if has_flag(revision) and overflow:
+        word |= STATUS_OVERFLOW
+    return word
+
+
 # SCALAR MODEL
 
 def floor_div(value, divisor):
@@ -172,8 +234,9 @@ def sat16_scalar(value):
     return max(-32768, min(32767, value))
 
 
-def scalar_capture_sums(x, y, terms, coefs):
+def scalar_capture_sums(x, y, terms, coefs, revision="A"):
     """Second model, written sample by sample with Python integers."""
+    kept = accumulated_samples(revision)
     xs = [(int(i), int(q)) for i, q in x]
     ys = [(int(i), int(q)) for i, q in y]
 
@@ -213,8 +276,11 @@ def scalar_capture_sums(x, y, terms, coefs):
         u.append(out)
 
     def csum(a, b):
-        real = sum(ai * bi + aq * bq for (ai, aq), (bi, bq) in zip(a, b))
-        imag = sum(ai * bq - aq * bi for (ai, aq), (bi, bq) in zip(a, b))
+        real = imag = 0
+        for j in kept:
+            (ai, aq), (bi, bq) = a[j], b[j]
+            real += ai * bi + aq * bq
+            imag += ai * bq - aq * bi
         return real, imag
 
     sums = []
@@ -276,6 +342,35 @@ def self_test(seed=7):
     store = store_update([((1 << 64) - 5, 3)] * 2, [(10, -4), (-2, 0)], True)
     expect(store == [(5, MASK64), ((1 << 64) - 7, 3)], "store wraps at 64 bits")
     expect(store_update(store, [(1, -1), (2, 2)], False) == [(1, MASK64), (2, 2)], "store overwrite")
+
+    # revision B: the ends are left out, exactly as if their samples were zero
+    scaled = (x * 4000) >> 15
+    skipped = capture_sums(scaled, y, terms, DEFAULT_COEFS, "B")
+    expect(skipped == scalar_capture_sums(scaled, y, terms, DEFAULT_COEFS, "B"), "vector and scalar models agree (B)")
+    expect(capture_sums(scaled, y, terms, DEFAULT_COEFS, "flag") == capture_sums(scaled, y, terms, DEFAULT_COEFS),
+           "the flag alone leaves the sums as in revision A")
+    u = decimated_terms(scaled, terms, DEFAULT_COEFS)
+    ends = np.r_[0:6, 506:512]
+    for term in u:
+        term[ends] = 0
+    y_zeroed = y.copy()
+    y_zeroed[ends] = 0
+    zeroed = [conj_product_sum(u[a], u[b]) for a in range(TERMS) for b in range(a, TERMS)]
+    zeroed += [conj_product_sum(u[k], y_zeroed) for k in range(TERMS)]
+    expect(skipped == zeroed, "skip leaves out decimated samples 0 to 5 and 506 to 511")
+    expect(skipped != capture_sums(scaled, y, terms, DEFAULT_COEFS), "the skip changes the sums")
+
+    # overflow of the 64-bit add, in two's complement
+    top = (1 << 63) - 1
+    expect(not add_overflows(top - 5, 5) and add_overflows(top - 5, 6), "overflow at the positive limit")
+    expect(not add_overflows(1 << 63, 0) and add_overflows(1 << 63, -1), "overflow at the negative limit")
+    expect(not add_overflows((1 << 64) - 5, 10), "an unsigned wrap is no overflow")
+    expect(not store_overflow([(top, top)], [(1, 1)], False), "no overflow when the entry is replaced")
+    expect(store_overflow([(0, top)], [(0, 1)], True), "overflow of an imaginary part")
+    expect(not overflow_after_capture(False, [(top, 0)], [(1, 0)], True, "A"), "revision A has no flag")
+    expect(overflow_after_capture(True, [(0, 0)], [(1, 0)], True, "flag"), "the flag is sticky")
+    expect(status_word(0, 1, 0, 0, True, "B") == 0x82 and status_word(0, 1, 0, 0, True, "A") == 0x02,
+           "STATUS bit 7")
     return failures
 
 

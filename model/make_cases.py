@@ -140,16 +140,20 @@ def sums_lines(sums):
     return [hex64(real) + hex64(imag) for real, imag in sums]
 
 
+# Revision B's sums of a case go to NAME.skip.sums.hex, beside revision A's. The flag alone leaves the
+# sums as in revision A.
 def make_case(name, terms, coefs, stream, candidates=False):
     write_stream(name, stream)
     write_config(name, terms, coefs)
     if not candidates:
         x, y, _, _ = model.capture(stream, 0)
         sums = model.capture_sums(x, y, terms, coefs)
+        skipped = model.capture_sums(x, y, terms, coefs, "B")
         write_lines(name + ".sums.hex", sums_lines(sums))
-        return sums
+        write_lines(name + ".skip.sums.hex", sums_lines(skipped))
+        return {"A": sums, "B": skipped}
 
-    starts, lines = [], []
+    starts, lines, skipped_lines = [], [], []
     for cycle in range(CANDIDATE_FIRST, CANDIDATE_LAST + 1):
         if not (stream[cycle][0] and stream[cycle][1]):
             continue
@@ -157,9 +161,49 @@ def make_case(name, terms, coefs, stream, candidates=False):
         assert start == cycle
         starts.append("%08x" % cycle)
         lines += sums_lines(model.capture_sums(x, y, terms, coefs))
+        skipped_lines += sums_lines(model.capture_sums(x, y, terms, coefs, "B"))
     write_lines(name + ".starts.hex", starts + ["ffffffff"])
     write_lines(name + ".sums.hex", lines)
+    write_lines(name + ".skip.sums.hex", skipped_lines)
     return None
+
+
+def overflow_presets(sums):
+    """Stores that put one part of four entries exactly at the limit and then one past it.
+
+    The first preset takes each part to its limit without an overflow. Each later one moves one part a step
+    further, so that its add overflows: a real part upwards, a real part downwards, then an imaginary part
+    each way.
+    """
+    top = (1 << 63) - 1
+    bottom = -(1 << 63)
+    real_high = 0
+    real_low = next(p for p, (real, _) in enumerate(sums) if real < 0)
+    imag_high = next(p for p, (_, imag) in enumerate(sums) if imag > 0)
+    imag_low = next(p for p, (_, imag) in enumerate(sums) if imag < 0)
+    assert sums[real_high][0] > 0
+    limits = [(real_high, 0, top), (real_low, 0, bottom), (imag_high, 1, top), (imag_low, 1, bottom)]
+
+    def preset(past):
+        store = [[0, 0] for _ in range(model.ENTRIES)]
+        for index, (entry, part, limit) in enumerate(limits):
+            value = limit - sums[entry][part]
+            if index == past:
+                value += 1 if limit == top else -1
+            store[entry][part] = value & model.MASK64
+        return [tuple(entry) for entry in store]
+
+    return [preset(None)] + [preset(index) for index in range(len(limits))]
+
+
+def write_overflow_case(name, sums, revision):
+    """Presets and the store after an accumulating capture, in pairs, and the flag after each capture."""
+    lines, flags = [], []
+    for preset in overflow_presets(sums):
+        lines += sums_lines(preset) + sums_lines(model.store_update(preset, sums, True))
+        flags.append("%08x" % model.overflow_after_capture(False, preset, sums, True, revision))
+    write_lines(name + ".store.hex", lines)
+    write_lines(name + ".flags.hex", flags)
 
 
 def main():
@@ -195,10 +239,11 @@ def main():
         x = signal(rng, model.SAMPLES, 7000)
         stream = regular_stream(rng, x, observation(rng, x))
         workload_sums.append(make_case(name, workload_terms, workload_coefs, stream))
-    store = model.store_update([(0, 0)] * model.ENTRIES, workload_sums[0], False)
-    first = store
-    store = model.store_update(store, workload_sums[1], True)
-    write_lines("workload.store.hex", sums_lines(first) + sums_lines(store))
+    for revision, file_name in (("A", "workload.store.hex"), ("B", "workload.skip.store.hex")):
+        store = model.store_update([(0, 0)] * model.ENTRIES, workload_sums[0][revision], False)
+        first = store
+        store = model.store_update(store, workload_sums[1][revision], True)
+        write_lines(file_name, sums_lines(first) + sums_lines(store))
 
     # default table, as after reset
     default_sums = {}
@@ -220,8 +265,20 @@ def main():
         else:
             value = (int(rng.integers(0, 1 << 62)), (1 << 64) - int(rng.integers(1, 1 << 41)))
         presets.append(value)
-    accumulated = model.store_update(presets, default_sums["default_a"], True)
+    accumulated = model.store_update(presets, default_sums["default_a"]["A"], True)
     write_lines("registers.store.hex", sums_lines(presets) + sums_lines(accumulated))
+
+    # the same presets in the respin: the store in revision B, and OVERFLOW after the capture in the
+    # flag revision, then in revision B
+    accumulated = model.store_update(presets, default_sums["default_a"]["B"], True)
+    write_lines("registers.skip.store.hex", sums_lines(presets) + sums_lines(accumulated))
+    flags = [model.overflow_after_capture(False, presets, default_sums["default_a"][key], True, revision)
+             for revision, key in (("flag", "A"), ("B", "B"))]
+    write_lines("registers.flags.hex", ["%08x" % flag for flag in flags])
+
+    # overflow flag at and past each limit, on default_a
+    write_overflow_case("overflow_flag", default_sums["default_a"]["A"], "flag")
+    write_overflow_case("overflow_skip", default_sums["default_a"]["B"], "B")
 
     # random tables for the reset runs
     for index in range(8):
