@@ -16,8 +16,8 @@ CHECK_DB ?= $(BUILD_DIR)/placed.odb
 # The key of a stage: the named settings' values, the tool versions and the contents of the files given.
 settings = $(TOOLS) $(foreach name,$(1),$(name)=$(strip $($(name))))
 
-.PHONY: function signoff all synth floorplan global spares stitch place cts groute route final check-floorplan check-floorplan-bad \
-        check-clock check-clock-bad early picture picture-routed power-sources ci FORCE
+.PHONY: function signoff all synth floorplan global spares stitch place cts groute route eco final check-floorplan check-floorplan-bad \
+        check-clock check-clock-bad early picture picture-routed power-sources ci ci-function ci-layout FORCE
 all: place
 
 # SYNTHESIS
@@ -81,9 +81,18 @@ $(STAMPS)/groute: FORCE $(BUILD_DIR)/cts.odb
 $(STAMPS)/route: FORCE $(BUILD_DIR)/groute.odb
 	@flow/stamp.sh $@ "$(call settings,ROUTE_END_ITERATION NUM_CORES)" $(STAMPS)/groute flow/route.tcl
 
+# ECO REPAIR
+# On the routed, extracted layout: slew, setup and hold in functional mode, then hold in scan shift, and one
+# detailed route of the nets that both passes touched.
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN EXTRACT_CUT_RESISTANCE MIN_CLOCK_LAYER ROUTING_ADJUSTMENT \
+    ROUTE_END_ITERATION NUM_CORES
+
+$(STAMPS)/eco: FORCE $(BUILD_DIR)/route.odb
+	@flow/stamp.sh $@ "$(call settings,$(ECO_SETTINGS))" $(STAMPS)/route flow/eco.tcl flow/constraints/shift.sdc
+
 # FILL
-$(STAMPS)/final: FORCE $(BUILD_DIR)/route.odb
-	@flow/stamp.sh $@ "$(call settings,FILL_CELLS)" $(STAMPS)/route flow/fill.tcl
+$(STAMPS)/final: FORCE $(BUILD_DIR)/eco.odb
+	@flow/stamp.sh $@ "$(call settings,FILL_CELLS)" $(STAMPS)/eco flow/fill.tcl
 
 # Each stage opens the previous stage's database and writes its own.
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
@@ -94,6 +103,7 @@ $(BUILD_DIR)/placed.odb: $(STAMPS)/placed
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
 $(BUILD_DIR)/groute.odb: $(STAMPS)/groute
 $(BUILD_DIR)/route.odb: $(STAMPS)/route
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 $(BUILD_DIR)/final.odb: $(STAMPS)/final
 $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/global.odb $(BUILD_DIR)/spares.odb $(BUILD_DIR)/stitch.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
@@ -110,6 +120,12 @@ $(BUILD_DIR)/groute.odb:
 $(BUILD_DIR)/route.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+$(BUILD_DIR)/eco.odb:
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	ECO_INPUT=route ECO_OUTPUT=eco_func ECO_MODE=func ECO_SPEF=route ECO_ROUTE=0 \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_func.log
+	ECO_INPUT=eco_func ECO_OUTPUT=eco ECO_MODE=shift ECO_SPEF=route ECO_ROUTE=1 FLOW_SDC=flow/constraints/shift.sdc \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 $(BUILD_DIR)/final.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/fill.log
@@ -122,6 +138,7 @@ place: $(BUILD_DIR)/placed.odb
 cts: $(BUILD_DIR)/cts.odb
 groute: $(BUILD_DIR)/groute.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 
 # CHECKS
@@ -190,13 +207,18 @@ check-clock-bad: $(BUILD_DIR)/placed.odb
 # own check's miss is open only under its key in signoff/pending.
 OWN_CHECKS = scan_shift:check-scan xprop:check-xprop cells:check-cells clock_tree:check-clock
 
+# The sign-off command and the project's own checks run side by side; the command's output follows theirs.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) -j 3 $(foreach corner,SS TT FF,$(BUILD_DIR)/views/$(DESIGN)_$(corner).spef) || status=1; \
 	CLOCK_CHECK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_SLOW=$(BUILD_DIR)/views/$(DESIGN)_SS.spef \
 	    CLOCK_SPEF_FAST=$(BUILD_DIR)/views/$(DESIGN)_FF.spef CLOCK_SPEF_TYPICAL=$(BUILD_DIR)/views/$(DESIGN)_TT.spef \
 	    python3 scripts/own_checks.py $(BUILD_DIR)/own_checks $(OWN_CHECKS) || status=1; \
+	wait $$command || status=1; \
+	cat $(LOGS)/signoff.log; \
 	exit $$status
 
 early: $(CHECK_DB)
@@ -228,14 +250,21 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 \
 	    --out build/signoff-function
 
+# The function checks (4 jobs) and the flow to placement (8 threads) run side by side.
 ci:
+	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
+
+ci-function:
 	$(MAKE) function
 	$(MAKE) check-xprop
 	$(MAKE) check-xprop-bad
 	$(MAKE) check-cells-bad
 	$(MAKE) check-floorplan-bad
-	$(MAKE) check-floorplan
-	$(MAKE) early
+
+ci-layout:
+	$(MAKE) NUM_CORES=8 place
+	$(MAKE) NUM_CORES=8 check-floorplan
+	$(MAKE) NUM_CORES=8 early
 include flow/views.mk
 include flow/checks.mk
 
@@ -246,6 +275,10 @@ include flow/checks.mk
 ECO_PATCHES_flag = eco/flag.patch
 ECO_PATCHES_revb = eco/flag.patch eco/skip.patch
 
+# Each copy's bench runs revision A's tests and the overflow test with its own revision's outcomes.
+BENCH_REVISION_flag = flag
+BENCH_REVISION_revb = B
+
 $(BUILD_DIR)/rtl_flag/design.json $(BUILD_DIR)/rtl_revb/design.json: $(BUILD_DIR)/rtl_%/design.json: design.json \
     $(RTL_FILES) eco/flag.patch eco/skip.patch
 	rm -rf $(@D)
@@ -255,6 +288,9 @@ $(BUILD_DIR)/rtl_flag/design.json $(BUILD_DIR)/rtl_revb/design.json: $(BUILD_DIR
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	    d["files"] = [sys.argv[1] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
 	    json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(@D)
+	python3 -c 'import json, sys; path = sys.argv[1] + "/design.json"; d = json.load(open(path)); \
+	    d["bench"]["plusargs"] = [run + " +revision=" + sys.argv[2] for run in d["bench"]["plusargs"] + ["+test=overflow"]]; \
+	    json.dump(d, open(path, "w"), indent=2)' $(@D) $(BENCH_REVISION_$*)
 
 $(BUILD_DIR)/synth_flag/synth.v $(BUILD_DIR)/synth_revb/synth.v: $(BUILD_DIR)/synth_%/synth.v: \
     $(BUILD_DIR)/rtl_%/design.json $(wildcard flow/synth*)

@@ -65,8 +65,8 @@ The plan was reviewed against the requirements before design work started, by wo
    * - R11
      - The store row draws 36 mW on 11,172 um2. With one feed point a bump the drop reads about 5.4%.
      - serious
-     - Wide M8 and M9 straps, M7 straps over the row, pads over the row, each pad given as several feed points.
-     - ``signoff run`` ir check with the stated sources. Run full-1's layout (rerun of power and ir with the corrected bench): VDD 2.18%, VSS 3.65% at the southwest corner of the west band, missed; 116.9 mW in the workload.
+     - Wide M8 and M9 straps, M7 straps over the row, pads over the row, each pad given as several feed points. The bump arrays of both rails start 8.5 um from the die's west and south edges, staggered by half a pitch (integration notes, Power).
+     - ``signoff run`` ir check with the stated sources. Run full-1's layout (rerun of power and ir with the corrected bench): VDD 2.18%, VSS 3.65% at the southwest corner of the west band, missed; 116.9 mW in the workload. The VSS array started 50 um from the west edge, so the nearest VSS feed point was 46 um from that corner's register file (15 um for VDD). Run ir-1, on route-2's routed layout at 119.6 mW, worst at u_capture.ref_ram2 unless stated: VDD 2.20% (at u_capture.ref_ram0) and VSS 3.66% with the old bumps, VDD 1.97% and VSS 1.96% with the new bumps, met. M8 and M9 straps of 2.0 um gave VDD 1.82% and VSS 1.64% (at u_capture.obs_ram0) on a copy of the layout with its grid rebuilt, and were not adopted.
    * - R12
      - At 0.14 um2 a cell the core is 257 x 160 um, and a Gram store above bank 1 needs 168 um of height.
      - serious

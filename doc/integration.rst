@@ -35,4 +35,28 @@ Scan has 16 chains from scan_in[i] to scan_out[i], shifted at up to 200 MHz with
 Power
 -----
 
-The grid is fed from M9 at points that stand for the chip's bumps, each rail's bumps 50 um apart with pads over the basis store row. Each pad is given as several feed points across its 16 um. The static drop limit of 3% per rail is met against these feed points, so the chip's bump plan must give the block at least this density.
+The grid is fed from M9 at points that stand for the chip's bumps, and the static drop limit of 3% per rail is met against them. The chip's bump plan must give the block these bumps:
+
+- Each rail has a bump every 50 um in both directions, and the VSS array is offset from the VDD array by 25 um in both directions. The four nearest neighbours of every bump, 35.4 um away, are therefore of the other rail.
+- Pads are 16 um square and lie wholly over the die. Each pad connects to the M9 straps of its rail beneath it (1.6 um wide, one every 10.8 um per rail), and sign-off gives each strap four feed points across the pad.
+- The array is aligned to the die as in the table, with positions of pad centres measured from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Columns (x, um)
+     - Rows (y, um)
+     - Bumps
+   * - VDD
+     - 8.5 to 258.5, every 50
+     - 33.5, 83.5, 133.5
+     - 18
+   * - VSS
+     - 33.5 to 233.5, every 50
+     - 8.5, 58.5, 108.5, 158.5
+     - 20
+
+Both rails then have a bump within 40 um of every die corner, and two rows of each lie over the basis store row. The worst drop is at the capture register files on the west edge, which have bumps on one side only. Run ir-1 (sign-off's ir check on route-2's routed layout with these bumps, 119.6 mW) gives 1.97% on VDD and 1.96% on VSS, both at u_capture.ref_ram2.
+
+The alignment is part of the plan. With the whole array moved 12.5 um north-east, sign-off's solver on the same layout gives 3.11% on VDD and 3.40% on VSS, over the limit. M8 and M9 straps of 2.0 um, the widest the kit allows, brought that case to 2.79% and 2.95% on a copy of the layout with its grid rebuilt, and the aligned array to 1.82% and 1.64%. The flow keeps 1.6 um straps, since the aligned array meets the limit with a third of it to spare and the wider straps have not been through DRC. An earlier plan that started the VSS array 25 um further from the west and south edges than VDD gave 3.66% on VSS.

@@ -122,7 +122,7 @@ The first full synthesis at LANES = 3 gave 88,230 cells and 10,565 um2 of standa
 Floorplan
 ---------
 
-The core is sized from the synthesized cell area and the SRAM area (14,262 um2) at 52% utilization and 1.6:1:
+The outline was fixed at RTL freeze, from that netlist's cell area and the SRAM area (14,262 um2) at 52% utilization and 1.6:1, and is now a goal of the specification (45,990 to 46,010 um2):
 
 - (8,560 + 14,262) / 0.52 = 43,888 um2 of core. Rounded to the row and track grids with a 2.16 um margin for the pins, the die is 271.296 x 169.560 um (1.600) and the core 266.976 x 165.240 um, 51.7% full at the floorplan and 53.3% after the scan swap.
 - Every SRAM keeps a halo of 1.08 um, under a hard placement blockage.
@@ -152,7 +152,7 @@ Power grid
 - Rails on M1 and M2, straps on M5 (0.12 um every 5.4 um) and M6 (0.288 um every 5.4 um), as in the stock grid. The M5 straps cross every SRAM to reach its M4 supply pins.
 - M7 straps of 0.544 um every 10.8 um over the core, and every 5.4 um over the store row and the Gram store, which draw 41 mW of the SRAMs' 59 mW.
 - A mesh of 1.6 um straps every 10.8 um on M8 and M9, which carry no signals.
-- The block is fed at points on M9 that stand for the chip's bumps: each rail has a bump every 50 um, the two rails staggered, with 15 bumps a rail and pads of 16 um. Each pad is given as the points where it covers M9 straps of its rail, 84 points for VDD and 96 for VSS. The feed points are generated from the floorplan database (``make power-sources``).
+- The block is fed at points on M9 that stand for the chip's bumps: each rail has a bump every 50 um, the two rails staggered by half a pitch and the array 8.5 um in from the die's west and south edges, with 18 VDD and 20 VSS bumps and pads of 16 um. Each pad is given as the points where it covers M9 straps of its rail, 108 points for VDD and 120 for VSS. The feed points are generated from the floorplan database (``make power-sources``), and the integration notes give the plan that the chip must match.
 
 Scan and spare cells
 --------------------
@@ -206,3 +206,16 @@ Insertion, skew and slew meet their limits. On the latest paths the clock passes
 Open items:
 
 - The trunk's estimate assumes that the router puts those nets on M6 and M7. The flow sets one layer range for all clock nets, so this is not yet enforced, and the figures must be read again from the routed tree.
+
+Routing and repair
+------------------
+
+The flow times the layout with its own constraints: the functional clocks and budgets with scan_en left free. The resizer skips a net that is held constant, so only with scan_en free does it buffer the enable's 9,500 loads, the SE pins of the clock-gate copies made by the tree among them, and give the scan hops between flops of one clock their hold repair. Sign-off holds scan_en at 0 or 1 in its two modes.
+
+- Scan stitching joins the chains to the scan ports after the port buffers are placed, so it gives each of the 32 scan ports a buffer of its own at the pin.
+- Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the usable tracks cut by half on M2, 30% on M3 and 25% above. Repair of slew, setup and hold then runs twice on the global routes, each round followed by legalization and an incremental route, because the first round times its new nets on placement estimates and lost up to 50 ps against the routed wires in runs route-1 and route-2.
+- Detailed routing writes the routed database and its extracted parasitics, taken as sign-off takes them (OpenRCX with the kit's rules and the platform's via resistances).
+- The ECO stage repairs the routed database on those parasitics. A first pass, in functional mode, repairs slew, setup (5 ps margin) and hold (5 ps). A second pass repairs hold in scan shift, where clk_smp and clk_core are one tester clock and their crossings get a hold check. New and resized cells are legalized with every other cell locked, the touched nets lose their wires, and one incremental global route and one detailed route finish both passes. The nets of every cell that abuts a new or moved cell are routed again as well, because such a cell can lose the access points of its pins and the router then stops (DRT-1231, seen on the first trial). The respin's scripts start from the same steps.
+- Fill follows, with decaps first and each row filled in its own threshold voltage.
+
+Each pass writes what it added (cells added and resized, nets rerouted) to its report in the build folder.

@@ -4,7 +4,7 @@ export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR    ?= build/$(DESIGN)
 export NUM_CORES    ?= 8
 export NETLIST      ?= $(BUILD_DIR)/synth.v
-export FLOW_SDC     ?= flow/constraints/func.sdc
+export FLOW_SDC     ?= flow/constraints/flow.sdc
 export SRAM_MASTERS  = fakeregfile_128x64 fakeram7_256x256 fakeram_256x128
 
 # SRAM instances by role, found by master and name pattern (brackets read as any character)
@@ -19,9 +19,9 @@ export SRAM_ROLES    = bank0_lo *channel?0?.u_channel.u_ram_lo* bank0_hi *channe
 export ASAP7_USE_VT  = LVT RVT
 
 # FLOORPLAN
-# The die is fixed once the first full synthesis is in. While DIE_SIZE is empty, the floorplan sizes the
-# core from the netlist's cell area at CORE_UTILIZATION.
-export DIE_SIZE          ?=
+# The die was fixed at RTL freeze, sized from that netlist's cell area at 52% starting utilization. With
+# DIE_SIZE empty the floorplan sizes the core from the netlist at CORE_UTILIZATION instead.
+export DIE_SIZE          ?= 271.296 169.560
 export CORE_UTILIZATION  = 52
 export DIE_ASPECT        = 1.6
 export CORE_MARGIN       = 2.16          # die edge to core, room for the pins
@@ -40,6 +40,7 @@ export TOP_STRAP_WIDTH   = 1.6           # M8 and M9
 export TOP_STRAP_PITCH   = 10.8
 export BUMP_PITCH        = 50.0          # between bumps of one rail
 export BUMP_PAD          = 16.0
+export BUMP_EDGE         = 8.5           # die edge to VDD's first column and VSS's first row
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -94,6 +95,12 @@ export ROUTE_HOLD_MARGIN   = 5           # ps
 
 # DETAILED ROUTE
 export ROUTE_END_ITERATION = 64
+
+# ECO
+# Repair on the routed, extracted layout: slew, setup and hold in functional mode, then hold in scan shift.
+export ECO_SETUP_MARGIN    = 5           # ps
+export ECO_HOLD_MARGIN     = 5           # ps
+export EXTRACT_CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3  # ohms
 
 # FILL
 export FILL_CELLS          = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5

@@ -3,14 +3,11 @@ open_stage stitch
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ELECTRICAL REPAIR
-# The stitched chains and the spare clusters are new since global placement. The functional SDC holds
-# scan_en at 0, and the resizer leaves a constant net alone, so scan_en is released for the repair to get a
-# buffer tree for its 9,500 loads.
-unset_case_analysis [get_ports scan_en]
+# The stitched chains, the scan port buffers and the spare clusters are new since global placement. The
+# layout constraints leave scan_en free, so the repair builds a buffer tree for its 9,500 loads.
 estimate_parasitics -placement
 repair_design
 global_connect
-set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
 detailed_placement

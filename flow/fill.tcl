@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 set_propagated_clock [all_clocks]
 
 # FILL

@@ -18,15 +18,22 @@ estimate_parasitics -global_routing
 report_stage groute_before_repair global_routing
 
 # TIMING REPAIR
-# The routed wires replace the placement estimate. Cells that the repair adds or resizes are legalized and
-# their nets routed again.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin [setting ROUTE_SETUP_MARGIN] -repair_tns 100
-repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN]
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::build/reports/groute_congestion_repair.rpt
+# The routed wires replace the placement estimate. The resizer reroutes the nets that it changes on its own,
+# and an incremental route of our own around its repairs broke the router's edge counts (GRT-0228), so ours
+# covers the legalization only. The repair times its new nets on placement estimates, and routes 50 ps slower
+# were seen after the first round, so a second round repairs again on the new global routes.
+foreach round {1 2} {
+    repair_design
+    repair_timing -setup -setup_margin [setting ROUTE_SETUP_MARGIN] -repair_tns 100
+    repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN]
+    global_route -start_incremental
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $::build/reports/groute_congestion_repair$round.rpt
+    estimate_parasitics -global_routing
+    utl::report [format "Global route repair round %d: setup %.1f ps, hold %.1f ps" $round \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 
 # ANTENNAS
 # The ASAP7 technology LEF carries no antenna rules, so this only confirms that nothing is reported.

@@ -13,3 +13,4 @@ if {![design_is_routed]} {
 check_antennas -report_file $::build/reports/route_antennas.rpt
 
 write_stage route
+report_stage route extracted

@@ -27,7 +27,8 @@ foreach vt $::env(CLOCK_VT) {
 }
 
 # LIBERTY
-# The SRAM views are typical only, so both corners read the same file for them.
+# The SRAM views are typical only, so both corners read the same file for them (OpenSTA warns STA-1140 on the
+# second read and keeps one library for both corners). The constraints derate their arcs.
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
     foreach vt $::env(ASAP7_USE_VT) {
@@ -81,8 +82,12 @@ proc write_stage {name} {
 
 proc report_stage {name {parasitics placement}} {
     if {$parasitics eq "extracted"} {
+        # Extraction drops the router's patches, so it comes after the stage's database is written.
+        set_cut_resistance
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+        write_spef $::build/$name.spef
+        read_extracted $::build/$name.spef
     } else {
         estimate_parasitics -$parasitics
     }
@@ -91,7 +96,7 @@ proc report_stage {name {parasitics placement}} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match TAPCELL* [$master getName]]} continue
         incr cells
         set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
     }
@@ -102,4 +107,21 @@ proc report_stage {name {parasitics placement}} {
     close $report
     report_checks -path_delay max -group_path_count 3 -format end > $::build/reports/$name.paths.rpt
     report_checks -path_delay max >> $::build/reports/$name.paths.rpt
+}
+
+# The kit's via resistances (the platform's setRC.tcl, in ohms), which extraction reads from the database's cut
+# layers. Sign-off extracts with the same values.
+proc set_cut_resistance {} {
+    foreach {layer ohms} [setting EXTRACT_CUT_RESISTANCE] {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+# Extracted parasitics from a SPEF, for both corners. The kit has one set of extraction rules.
+proc read_extracted {spef} {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    sta::set_path_divider /
 }

@@ -228,6 +228,42 @@ for {set index 0} {$index < $chain_count} {incr index} {
     $scan_out connect $previous
     remove_dead $old
 }
+
+# SCAN PORT BUFFERS
+# The chains were joined to the ports after the port buffers were placed, so each scan port gets its own
+# buffer at the pin, between the port and the chain's first or last cell.
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_$vt_primary]
+set buffers 0
+foreach bterm [$block getBTerms] {
+    set name [plain_name $bterm]
+    if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+    set net [$bterm getNet]
+    regsub -all {[][]} $name _ base
+    set base [string trimright $base _]
+    set buffer [odb::dbInst_create $block $port_buffer ${base}_buffer]
+    set inner [odb::dbNet_create $block ${base}_buffered]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], [$pin yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffers
+}
+utl::report "Scan port buffers: $buffers"
 global_connect
 
 set longest [tcl::mathfunc::max {*}$lengths]

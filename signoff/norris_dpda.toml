@@ -1,5 +1,7 @@
 include = ["signoff/norris_dpda.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
+# Mutant 1's equivalence proof took 18 to 25 CPU seconds on this machine, at the edge of its time limit.
+patience = 2
 
 [files]
 synth = "build/norris_dpda/synth.v"
