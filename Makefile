@@ -317,3 +317,29 @@ eco-flag: $(BUILD_DIR)/eco_flag.odb
 eco-skip: $(BUILD_DIR)/eco_skip.odb
 
 .PHONY: synth-flag synth-revb eco-flag eco-skip
+
+$(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_skip.odb: flow/eco_common.tcl
+
+# GDS XOR
+# Revision B keeps every layer of revision A below M1. The bad case moves one logic cell of revision A by one
+# site of the kit's rows (asap7sc7p5t, 0.054 um), which the comparison must find on a layer below M1.
+REVA ?= $(BUILD_DIR)/final.gds
+REVB ?= $(BUILD_DIR)/eco_skip.gds
+XOR_LAYERS  = $(PLATFORM_DIR)/KLayout/asap7.lyp
+XOR_SITE_UM = 0.054
+
+check-xor: $(REVA) $(REVB)
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) scripts/gds_xor.py compare --reference $(REVA) --revised $(REVB) --layer-properties $(XOR_LAYERS) \
+	    2>&1 | tee $(LOGS)/check_xor.log
+
+check-xor-bad: $(REVA)
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) scripts/gds_xor.py move-one --input $(REVA) --out $(BUILD_DIR)/xor_bad.gds --step-um $(XOR_SITE_UM)
+	@$(PYTHON_EXE) scripts/gds_xor.py compare --reference $(REVA) --revised $(BUILD_DIR)/xor_bad.gds \
+	    --layer-properties $(XOR_LAYERS) > $(LOGS)/check_xor_bad.log 2>&1 \
+	    && { echo "check-xor-bad: the comparison passed a moved cell"; exit 1; }; \
+	grep "gds_xor: FAIL layer" $(LOGS)/check_xor_bad.log
+	rm -f $(BUILD_DIR)/xor_bad.gds
+
+.PHONY: check-xor check-xor-bad

@@ -251,6 +251,8 @@ An add of a capture's sum into an entry overflows when, in the real or the imagi
 
 OVERFLOW is set by an overflow in any entry and either part, and stays set until a STATUS write with bit 7 at 1 clears it or rst_core_n resets it. A write with bit 7 at 0 leaves it unchanged, and DONE and OVERFLOW can be cleared by one write. rst_cfg_n does not change it. It is set during the Gram store adds, before DONE is set, so a STATUS read that returns DONE for a capture also returns that capture's OVERFLOW. A clearing write takes effect in the clk_cfg cycle in which the slave executes it, ahead of its response.
 
+The slave executes a write in the clk_cfg cycle that begins at its handshake, the rising edge at which AWVALID, AWREADY, WVALID and WREADY are all high. The last sweep's adds, into entries 150 and 151, fall in the clk_core cycles that end at edges C + 42,557 and C + 42,559, counted as in Timing of a capture. Every other add falls before edge C + 42,542.
+
 In the table, S is the capture's sum for the preset part: revision A's sum in a build without the skip, the sum over j from 6 to 505 with it.
 
 ======================================================  ======================================================================

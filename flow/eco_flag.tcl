@@ -10,31 +10,15 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# QUERIES
-# Net names in the database escape the brackets of a bus bit.
-proc find_net {name} {
-    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
-    if {$net eq "NULL"} {
-        utl::error FLW 80 "No net $name."
-    }
-    return $net
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
+# REGISTERS AND PORTS
 proc find_register {name} {
     set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
         utl::error FLW 81 "No register $name."
     }
     return $inst
-}
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    utl::error FLW 82 "Net [$net getName] has no driver."
 }
 
 # A port's register, through the port and hold buffers that the flow put beside it.
@@ -100,107 +84,7 @@ proc nearest_copy {net point} {
     return $best
 }
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# SPARE CELLS
-# A free spare gate has every input on a tie cell's net and no output connected. A free spare flop has its
-# D on a tie cell's net; its clock, scan enable and scan path stay as they are.
-set free_gates {}
-set free_flops {}
-foreach inst [$block getInsts] {
-    if {![string match TIELO* [[$inst getMaster] getName]]} continue
-    set tie_net [[$inst findITerm L] getNet]
-    foreach iterm [$tie_net getITerms] {
-        set spare [$iterm getInst]
-        if {$spare eq $inst} continue
-        set free 1
-        foreach pin [$spare getITerms] {
-            if {[$pin isInputSignal] && [$pin getNet] ne $tie_net} { set free 0 }
-            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set free 0 }
-        }
-        if {[$spare findITerm CLK] ne "NULL"} {
-            if {[[$spare findITerm D] getNet] eq $tie_net} {
-                lappend free_flops $spare
-            }
-        } elseif {$free} {
-            lappend free_gates $spare
-        }
-    }
-}
-set free_gates [lsort -unique $free_gates]
-utl::report "Free spares: [llength $free_gates] gates, [llength $free_flops] flops"
-
-proc kind {inst} {
-    return [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
-}
-
-proc take_spare {pool_name kind point} {
-    upvar #0 $pool_name pool
-    lassign $point x y
-    set best ""
-    foreach inst $pool {
-        if {[kind $inst] ne $kind} continue
-        lassign [centre $inst] ix iy
-        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        utl::error FLW 85 "No free spare $kind is left."
-    }
-    set pool [lsearch -all -inline -not -exact $pool $best]
-    return $best
-}
-
-proc mean_point {points} {
-    set x 0
-    set y 0
-    foreach point $points {
-        set x [expr {$x + [lindex $point 0]}]
-        set y [expr {$y + [lindex $point 1]}]
-    }
-    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
-
-# Signals by label: a net, and the point that a gate reading it is placed near.
-proc add_signal {label net} {
-    set ::signal_net($label) $net
-    set ::signal_point($label) [centre [[driver $net] getInst]]
-}
-
-# Each gate takes the free spare of its kind nearest to the mean of its near labels, its inputs unless given.
-# Its output is a new net named after the label.
-proc build_gates {gates} {
-    foreach {label kind pins near} $gates {
-        if {$near eq ""} {
-            set near [lmap {pin source} $pins { set source }]
-        }
-        set point [mean_point [lmap source $near { set ::signal_point($source) }]]
-        set inst [take_spare ::free_gates $kind $point]
-        $inst setDoNotTouch 0
-        foreach {pin source} $pins {
-            lappend ::touched [[$inst findITerm $pin] getNet]
-            [$inst findITerm $pin] connect $::signal_net($source)
-            lappend ::touched $::signal_net($source)
-        }
-        set net [odb::dbNet_create $::block $label]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $iterm connect $net
-            }
-        }
-        $inst setDoNotTouch 1
-        lappend ::touched $net
-        set ::signal_net($label) $net
-        set ::signal_point($label) [centre $inst]
-        lappend ::rewired [list $label $kind [$inst getName] $pins]
-    }
-}
+find_free_spares
 
 # TAPS
 foreach label {old_sign_real old_sign_imag addend_sign_real addend_sign_imag sum_sign_real sum_sign_imag} {
@@ -271,55 +155,6 @@ build_gates {
 lappend rewired [list s_axi_rdata_reg SDFHx1 [$read_register getName] {D read_data_7_with_overflow}]
 
 # ROUTING
-# Only the touched nets lose their wires. The detailed router may still move a neighbour's wiring to clear a
-# violation, so every net's wire is compared afterwards by the size of its encoding and its shape count.
-proc wire_size {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return none
-    }
-    return "[$wire length] [$wire count]"
-}
-
-set touched [lsort -unique $touched]
-foreach net [$block getNets] {
-    set wire_before($net) [wire_size $net]
-}
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file $::build/reports/eco_flag_congestion.rpt
-
-detailed_route -output_drc $::build/reports/eco_flag_drc.rpt -droute_end_iter [setting ROUTE_END_ITERATION] -verbose 1
-if {![design_is_routed]} {
-    utl::error FLW 86 "Nets are left unrouted after the ECO."
-}
-
+route_touched eco_flag
 write_stage eco_flag
-
-# REPORT
-set report [open $::build/reports/eco_flag.rpt w]
-foreach entry $rewired {
-    lassign $entry label kind name pins
-    puts $report [format "%-28s %-8s %-22s %s" $label $kind $name $pins]
-}
-set moved 0
-foreach net [$block getNets] {
-    if {[info exists wire_before($net)] && [lsearch -exact $touched $net] < 0 && [wire_size $net] ne $wire_before($net)} {
-        incr moved
-    }
-}
-puts $report [format "%-18s %d" cells_rewired [llength $rewired]]
-puts $report [format "%-18s %d" nets_rerouted [llength $touched]]
-puts $report [format "%-18s %d" other_nets_moved $moved]
-set drc_report $::build/reports/eco_flag_drc.rpt
-if {[file exists $drc_report]} {
-    puts $report [format "%-18s %d" route_violations [regexp -all -line {^violation type:} [read [open $drc_report]]]]
-} else {
-    puts $report [format "%-18s %s" route_violations "unknown, no $drc_report"]
-}
-puts $report [format "%-18s %.1f" minutes [expr {([clock seconds] - $start_time) / 60.0}]]
-close $report
+write_report eco_flag

@@ -28,6 +28,22 @@ $(BUILD_DIR)/final.gds: $(FINAL_DB) flow/gds.tcl flow/gds.py
 
 gds: $(BUILD_DIR)/final.gds
 
+# The respin's GDS, one for each ECO database, by the same two steps as revision A's.
+$(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/eco_skip.gds: $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb flow/gds.tcl flow/gds.py
+	@mkdir -p $(VIEWS_WORK)/logs
+	FINAL_DB=$< GDS_DEF=$(VIEWS_WORK)/$*.def GDS_COUNTS=$(VIEWS_WORK)/$*.counts \
+	    $(OPENROAD) flow/gds.tcl 2>&1 | tee $(VIEWS_WORK)/logs/gds_def_$*.log
+	$(PYTHON_EXE) flow/gds.py --def $(VIEWS_WORK)/$*.def --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) \
+	    --gds $(CELL_GDS) $(SRAM_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --counts $(VIEWS_WORK)/$*.counts --out $@ 2>&1 | tee $(VIEWS_WORK)/logs/gds_$*.log
+
+gds-flag: $(BUILD_DIR)/eco_flag.gds
+gds-revb: $(BUILD_DIR)/eco_skip.gds
+
+.PHONY: gds-flag gds-revb
+
 # VIEWS
 # The timing models are written from the functional constraints without set_driving_cell, because
 # write_timing_model counts the input driver into every arc, and the top adds its own.

@@ -23,15 +23,21 @@ module norris_dpda_tb;
   localparam int STATUS_DONE = 2;
   localparam int STATUS_CORE_RESET = 4;
   localparam int STATUS_SMP_RESET = 8;
+  localparam int STATUS_OVERFLOW = 128;   // revision B and the flag alone
 
   localparam int PROCESS_LIMIT = 43000;   // clk_core cycles, the specification's bound
   localparam int PROCESS_CYCLES = 42563;  // clk_core edges from taking the completion to the end of processing
+  localparam int EARLY_ADDS_CYCLES = 42542;   // every add but the last sweep's falls before this edge
+  localparam int LAST_ADD_CYCLES = 42559;     // the add into entry 151 ends at this edge
   localparam int REGISTER_READ_LIMIT = 4;
   localparam int RESULT_LIMIT = 16;
   localparam int ACCEPT_LIMIT = 24;       // own bound on an accept or write response, to catch a hang
 
   // PLUSARGS
   string test_name;
+  string revision;                // A, flag (the overflow flag alone) or B
+  bit with_flag;
+  bit with_skip;
   int seed;
   real core_period;
   real smp_period;
@@ -319,6 +325,7 @@ module norris_dpda_tb;
   event write_accepted;
   bit write_busy;
   bit read_busy;
+  bit prompt_responses;           // no READY delay on B and R, for transfers aimed at a cycle
 
   task automatic serve_write(input logic [11:0] address, input logic [31:0] data, output int response);
     int waited;
@@ -357,6 +364,7 @@ module norris_dpda_tb;
     // taken while the pin of a register file reset is low: lost with it
     epoch = rst_cfg_n ? cfg_reset_count : cfg_reset_count - 1;
     delay = random_range(0, 3) == 0 ? random_range(1, 3) : 0;
+    if (prompt_responses) delay = 0;
     waited = 0;
     response = LOST;
     forever begin
@@ -415,6 +423,7 @@ module norris_dpda_tb;
     // taken while the pin of a register file reset is low: lost with it
     epoch = rst_cfg_n ? cfg_reset_count : cfg_reset_count - 1;
     delay = random_range(0, 3) == 0 ? random_range(1, 3) : 0;
+    if (prompt_responses) delay = 0;
     waited = 0;
     first_valid = -1;
     response = LOST;
@@ -511,11 +520,13 @@ module norris_dpda_tb;
       fail($sformatf("read of %03h gave %08h, expected %08h", address, data, expected_data));
   endtask
 
+  logic [31:0] status_bits;        // every STATUS bit that the revision defines
+
   task automatic read_status(output logic [31:0] status);
     int response;
     axi_read(ADDR_STATUS, status, response);
     if (response != OKAY) fail($sformatf("STATUS read answered %0d", response));
-    if (status & ~32'h0000_000F) fail($sformatf("STATUS reserved bits set: %08h", status));
+    if (status & ~status_bits) fail($sformatf("STATUS reserved bits set: %08h", status));
   endtask
 
   task automatic status_expect(input logic [31:0] expected, input string where);
@@ -604,6 +615,7 @@ module norris_dpda_tb;
   logic [127:0] sums_mem [ENTRIES * MAX_CANDIDATES];
   logic [31:0] starts_mem [MAX_CANDIDATES + 1];
   logic [127:0] file_store [2 * ENTRIES];
+  logic [31:0] flag_mem [5];
   string case_name;
   int case_candidates;
 
@@ -614,7 +626,7 @@ module norris_dpda_tb;
     for (int i = 0; i <= MAX_CANDIDATES; i++) starts_mem[i] = 32'hFFFF_FFFF;
     $readmemh({path, ".stream.hex"}, stream_mem);
     $readmemh({path, ".config.hex"}, config_mem);
-    $readmemh({path, ".sums.hex"}, sums_mem);
+    $readmemh({path, with_skip ? ".skip.sums.hex" : ".sums.hex"}, sums_mem);
     case_candidates = 1;
     if (candidates) begin
       $readmemh({path, ".starts.hex"}, starts_mem);
@@ -751,6 +763,21 @@ module norris_dpda_tb;
     return finished + (finished % 2 == 1 ? 2 : 1) + 4;
   endfunction
 
+  function automatic longint completion_written_ps(longint last_edge);
+    return whole_ps(smp_phase + real'(last_edge) * smp_period);
+  endfunction
+
+  // edge C of a capture whose last sample is stored at clk_smp edge last_edge
+  function automatic longint completion_edge(longint last_edge);
+    longint written_ps;
+    longint taken;
+    written_ps = completion_written_ps(last_edge);
+    taken = longint'(real'(written_ps) / (core_period * 1000.0));
+    while (taken > 1 && core_edge_ps(taken - 1) > written_ps) taken--;
+    while (core_edge_ps(taken) <= written_ps) taken++;
+    return taken;
+  endfunction
+
   // A completion written in the time step of a clk_core edge may be taken at
   // that edge or the next, so both are allowed there.
   function automatic void check_processing_time(string where);
@@ -758,10 +785,8 @@ module norris_dpda_tb;
     longint taken;
     longint expected;
     if (capture_last_edge < 0) return;
-    written_ps = whole_ps(smp_phase + real'(capture_last_edge) * smp_period);
-    taken = longint'(real'(written_ps) / (core_period * 1000.0));
-    while (taken > 1 && core_edge_ps(taken - 1) > written_ps) taken--;
-    while (core_edge_ps(taken) <= written_ps) taken++;
+    written_ps = completion_written_ps(capture_last_edge);
+    taken = completion_edge(capture_last_edge);
     expected = irq_edge(taken);
     if (core_edge_ps(taken - 1) == written_ps && irq_rise_core_edge == irq_edge(taken - 1)) expected = irq_rise_core_edge;
     if (irq_rise_core_edge == expected)
@@ -890,6 +915,8 @@ module norris_dpda_tb;
     #(0.3);
   endtask
 
+  bit overflow_expected;          // OVERFLOW beside DONE after the next capture
+
   // Waits for BUSY to fall. With irq enabled the edge of irq is used and
   // capture_cycles is measured; otherwise STATUS is polled.
   task automatic wait_done(input string where, output logic [31:0] status, input bit expect_done);
@@ -915,8 +942,10 @@ module norris_dpda_tb;
         return;
       end
     end
-    if (expect_done && status != STATUS_DONE)
+    if (expect_done && !overflow_expected && status != STATUS_DONE)
       fail($sformatf("%s: STATUS %08h after processing, expected DONE alone", where, status));
+    if (expect_done && overflow_expected && status != (STATUS_DONE | STATUS_OVERFLOW))
+      fail($sformatf("%s: STATUS %08h after processing, expected DONE and OVERFLOW", where, status));
     if (!expect_done && status != 0)
       fail($sformatf("%s: STATUS %08h after an abandoned capture, expected 0", where, status));
   endtask
@@ -1105,7 +1134,7 @@ module norris_dpda_tb;
     load_case("workload_a", 0);
     write_case_table();
     run_capture(0, "workload capture 1");
-    $readmemh("tests/cases/workload.store.hex", file_store);
+    $readmemh(with_skip ? "tests/cases/workload.skip.store.hex" : "tests/cases/workload.store.hex", file_store);
     for (int p = 0; p < ENTRIES; p++)
       if ({expected_real[p], expected_imag[p]} != file_store[p]) fail("bench store differs from the model's store");
 
@@ -1151,7 +1180,7 @@ module norris_dpda_tb;
     check_registers("reset values");
 
     // store preset through the results window
-    $readmemh("tests/cases/registers.store.hex", file_store);
+    $readmemh(with_skip ? "tests/cases/registers.skip.store.hex" : "tests/cases/registers.store.hex", file_store);
     for (int p = 0; p < ENTRIES; p++) write_entry(p, file_store[p][127:64], file_store[p][63:0], OKAY);
     check_store("preset", 1);
 
@@ -1165,7 +1194,14 @@ module norris_dpda_tb;
     wait_stream_end();
     ticks(100);
     status_expect(STATUS_BUSY, "processing");
+    if (with_flag) begin
+      $readmemh("tests/cases/registers.flags.hex", flag_mem);
+      if (flag_mem[1] === 32'hx) fail("registers.flags.hex did not load");
+      overflow_expected = flag_mem[with_skip] != 0;
+    end
     wait_done("registers capture", status, 1);
+    if (overflow_expected) write_expect(ADDR_STATUS, STATUS_OVERFLOW, OKAY);
+    overflow_expected = 0;
     measure_capture_cycles("registers capture");
     if (!irq) fail("irq low with DONE and IRQ_ENABLE set");
     expect_capture(0, 1);
@@ -2120,6 +2156,192 @@ module norris_dpda_tb;
     stream_capture("stream_gaps", 41, 1);
   endtask
 
+  // TEST: OVERFLOW FLAG
+  // Every capture runs default_a on a preset store from tests/cases/overflow_*:
+  // four parts at their limits, then each of them a step past in a capture of
+  // its own. In those four, entry 151 is also a step past, and a write of 1 to
+  // OVERFLOW is aimed at the clk_cfg cycle of its add or at the cycle after. A
+  // STATUS read before the last sweep's adds shows the preset part's flag.
+
+  logic [127:0] overflow_store [10 * ENTRIES];
+  logic [31:0] overflow_bit;
+
+  // Entry 151 with one part a step past its limit, so that its add overflows.
+  function automatic logic [127:0] last_entry_past();
+    logic [127:0] sum;
+    logic [63:0] real_part;
+    logic [63:0] imag_part;
+    sum = sums_mem[ENTRIES - 1];
+    real_part = 64'h0;
+    imag_part = 64'h0;
+    if (sum[127:64] != 0)
+      real_part = sum[127] ? 64'h7FFF_FFFF_FFFF_FFFF - sum[127:64] : 64'h8000_0000_0000_0000 - sum[127:64];
+    else if (sum[63:0] != 0)
+      imag_part = sum[63] ? 64'h7FFF_FFFF_FFFF_FFFF - sum[63:0] : 64'h8000_0000_0000_0000 - sum[63:0];
+    else
+      fail("bench: entry 151 of the case sums to zero");
+    return {real_part, imag_part};
+  endfunction
+
+  task automatic write_preset(input int preset, input bit last_past);
+    logic [127:0] value;
+    for (int p = 0; p < ENTRIES; p++) begin
+      value = overflow_store[2 * ENTRIES * preset + p];
+      if (p == ENTRIES - 1 && last_past) value = last_entry_past();
+      write_entry(p, value[127:64], value[63:0], OKAY);
+    end
+  endtask
+
+  // Plays the loaded stream from the first clk_smp edge after arming at which
+  // edge C falls on the given parity and clear of the completion's write.
+  task automatic play_with_parity(input int parity);
+    longint last_edge;
+    longint taken;
+    while (smp_edges < start_accept_smp_edges + 10) @(posedge clk_smp);
+    capture_first = first_both_valid(0);
+    capture_last_index = capture_last(capture_first);
+    if (capture_first < 0 || capture_last_index < 0) fail("stream too short for a capture");
+    forever begin
+      last_edge = smp_edges + 2 + capture_last_index;
+      taken = completion_edge(last_edge);
+      if (taken % 2 == parity && core_edge_ps(taken - 1) != completion_written_ps(last_edge)) break;
+      @(posedge clk_smp);
+    end
+    start_stream(capture_last_index);
+    if (capture_last_edge != last_edge) fail("bench: the stream started on another clk_smp edge");
+  endtask
+
+  // A read executes in the clk_cfg cycle that begins at its handshake, and so
+  // does a write. Both are accepted two clk_cfg edges after they are offered.
+  task automatic clear_against_last_add(input bit after_add, input bit flag_before, input string where);
+    logic [31:0] status;
+    longint taken;
+    longint add_edge;
+    longint write_edge;
+    int response;
+    taken = completion_edge(capture_last_edge);
+    add_edge = taken + LAST_ADD_CYCLES;
+    write_edge = add_edge - (add_edge % 2 == 0 ? 1 : 2) + (after_add ? 2 : 0);
+    prompt_responses = 1;
+
+    while (core_edges < taken + EARLY_ADDS_CYCLES - 3) tick();
+    read_status(status);
+    if (2 * read_accept_edge - 1 < taken + EARLY_ADDS_CYCLES) fail("bench: STATUS read before the early adds ended");
+    if (status != (STATUS_BUSY | (flag_before ? overflow_bit : 0)))
+      fail($sformatf("%s: STATUS %08h before the last sweep's adds", where, status));
+
+    if (core_edges > write_edge - 4) fail("bench: too late to aim the clearing write");
+    while (core_edges < write_edge - 4) tick();
+    axi_write(ADDR_STATUS, STATUS_OVERFLOW, response);
+    if (2 * write_accept_edge - 1 != write_edge)
+      fail($sformatf("bench: clearing write accepted at clk_core edge %0d, aimed at %0d", 2 * write_accept_edge - 1,
+                     write_edge));
+    if (response != OKAY) fail($sformatf("%s: clearing write answered %0d", where, response));
+    prompt_responses = 0;
+    note($sformatf("%s: add into entry 151 ends at clk_core edge %0d, clearing write accepted at %0d", where,
+                   add_edge, write_edge));
+  endtask
+
+  // One accumulating capture on a preset of the file. With aim 0 or 1 entry
+  // 151 overflows too, and the clearing write meets its add (0) or follows it
+  // (1). Parity -1 takes the first start after arming.
+  task automatic overflow_capture(input int preset, input int aim, input int parity, input string where);
+    logic [31:0] status;
+    bit flag;
+    flag = with_flag && flag_mem[preset] != 0;
+    clear_done();
+    status_expect(0, {where, ", before the capture"});
+    write_preset(preset, aim >= 0);
+    start_capture(1);
+    if (parity < 0) play_after_arming();
+    else play_with_parity(parity);
+    wait_stream_end();
+    if (aim >= 0) clear_against_last_add(aim == 1, flag, where);
+    overflow_expected = with_flag && (aim < 0 ? flag : aim == 0);
+    wait_done(where, status, 1);
+    overflow_expected = 0;
+    expect_capture(0, 1);
+    for (int p = 0; p < ENTRIES - (aim >= 0 ? 1 : 0); p++)
+      if ({expected_real[p], expected_imag[p]} != overflow_store[2 * ENTRIES * preset + ENTRIES + p])
+        fail("bench store differs from the model's store");
+    check_store(where, 1);
+  endtask
+
+  task automatic test_overflow();
+    logic [31:0] status;
+    logic [127:0] value;
+    logic [127:0] limit;
+    string file_name;
+    bit seen;
+
+    power_up();
+    write_irq_enable(1);
+    overflow_bit = with_flag ? STATUS_OVERFLOW : 0;
+    file_name = with_skip ? "tests/cases/overflow_skip" : "tests/cases/overflow_flag";
+    $readmemh({file_name, ".store.hex"}, overflow_store);
+    $readmemh({file_name, ".flags.hex"}, flag_mem);
+    if (overflow_store[10 * ENTRIES - 1] === 128'hx || flag_mem[4] === 32'hx) fail({file_name, " did not load"});
+    load_case("default_a", 0);
+    if (!case_table_is_default()) fail("default_a is not the reset table");
+    for (int preset = 0; preset < 5; preset++)
+      if (overflow_store[2 * ENTRIES * preset + ENTRIES - 1] != 0) fail("bench: the model's case presets entry 151");
+
+    // at the limits
+    overflow_capture(0, -1, -1, "parts at their limits");
+
+    // a step past: read, writes of 0, and DONE cleared with it
+    overflow_capture(1, 0, 0, "real part past 2^63 - 1, clear in the add's cycle");
+    status_expect(STATUS_DONE | overflow_bit, "second read of OVERFLOW");
+    write_expect(ADDR_STATUS, 32'h0, OKAY);
+    status_expect(STATUS_DONE | overflow_bit, "after a write of 0");
+    write_expect(ADDR_STATUS, ~(STATUS_DONE | STATUS_OVERFLOW), OKAY);
+    status_expect(STATUS_DONE | overflow_bit, "after a write of ones with bit 7 at 0");
+    write_expect(ADDR_STATUS, STATUS_DONE | STATUS_OVERFLOW, OKAY);
+    status_expect(0, "after a write of 1 to DONE and OVERFLOW");
+    if (irq) fail("irq high after DONE was cleared");
+
+    // cleared by a write in the cycle after an add
+    overflow_capture(2, 1, 0, "real part past -2^63, clear in the cycle after the add");
+    overflow_capture(3, 1, 1, "imaginary part past 2^63 - 1, clear in the cycle after the add");
+
+    // kept by a register file reset, cleared by a core reset
+    overflow_capture(4, 0, 1, "imaginary part past -2^63, clear in the add's cycle");
+    clear_done();
+    status_expect(overflow_bit, "after DONE was cleared alone");
+    pulse_cfg_reset();
+    wait_reset_settled();
+    status_expect(overflow_bit, "after a register file reset");
+    write_irq_enable(1);
+    seen = 0;
+    fork
+      pulse_core_reset(64.0);
+      begin
+        tick();
+        while (!seen && !rst_core_n) begin
+          read_status(status);
+          seen = (status & STATUS_CORE_RESET) != 0;
+        end
+        if (!seen) fail("bench: the core reset was not seen");
+        else if (status != STATUS_CORE_RESET) fail($sformatf("STATUS %08h in a core reset", status));
+        write_expect(ADDR_STATUS, STATUS_OVERFLOW, OKAY);
+        status_expect(STATUS_CORE_RESET, "clearing write in a core reset");
+        if (rst_core_n) fail("bench: the core reset ended before the clearing write");
+      end
+    join
+    wait_reset_settled();
+    status_expect(0, "after a core reset");
+
+    // ACCUMULATE 0 on every part a step past
+    for (int p = 0; p < ENTRIES; p++) begin
+      limit = overflow_store[p];
+      value = p == ENTRIES - 1 ? last_entry_past() : limit;
+      for (int preset = 1; preset < 5; preset++)
+        if (overflow_store[2 * ENTRIES * preset + p] != limit) value = overflow_store[2 * ENTRIES * preset + p];
+      write_entry(p, value[127:64], value[63:0], OKAY);
+    end
+    run_capture(0, "every part a step past, ACCUMULATE 0");
+  endtask
+
   // RUNS
   // Each run is its own process, which keeps the simulator's code for any
   // one of them small.
@@ -2214,6 +2436,14 @@ module norris_dpda_tb;
     end
   end
 
+  initial begin : run_overflow
+    wait (setup_done);
+    if (test_name == "overflow") begin
+      test_overflow();
+      run_done = 1;
+    end
+  end
+
   // WATCHDOG
 
   // Each run has a limit of about twice its length.
@@ -2239,6 +2469,7 @@ module norris_dpda_tb;
       "cross_done_smp": return 450.0;
       "rewrite": return 250.0;
       "streams": return 450.0;
+      "overflow": return 800.0;
       default: return 100.0;
     endcase
   endfunction
@@ -2249,6 +2480,10 @@ module norris_dpda_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.941176;
+    if (!$value$plusargs("revision=%s", revision)) revision = "A";
+    with_flag = revision == "flag" || revision == "B";
+    with_skip = revision == "B";
+    status_bits = with_flag ? 32'h0000_008F : 32'h0000_000F;
     keep_going = $test$plusargs("keep_going");
     watchdog_us = run_limit_us(test_name);
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
@@ -2282,6 +2517,7 @@ module norris_dpda_tb;
     forget_store();
 
     if (run_limit_us(test_name) == 100.0) fail({"unknown test ", test_name});
+    if (!(revision inside {"A", "flag", "B"})) fail({"unknown revision ", revision});
     setup_done = 1;
     wait (run_done);
 
