@@ -109,59 +109,7 @@ foreach net [$::block getNets] {
     }
 }
 
-# NEIGHBOURS
-# A cell that a new or moved cell abuts can lose the access points of its pins, and the router then stops
-# (DRT-1231) on a net that was not touched. The nets of every cell within a micron of a changed cell in its
-# row are routed again too. The first pass hands its changed cells to the second in a list.
-set changed [dict keys $moved]
-foreach inst [$::block getInsts] {
-    if {![dict exists $placed [$inst getName]]} { lappend changed [$inst getName] }
-}
-if {[file exists $::build/$input.changed]} {
-    set stream [open $::build/$input.changed]
-    lappend changed {*}[read $stream]
-    close $stream
-}
-set changed [lsort -unique $changed]
-set stream [open $::build/$output.changed w]
-puts $stream $changed
-close $stream
-
-set bucket [um 2.0]
-set cells_by_place {}
-foreach inst [$::block getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
-        dict lappend cells_by_place [$box yMin],$x $inst
-    }
-}
-set reach [um 1.0]
-set neighbours {}
-foreach name $changed {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    set low [expr {[$box xMin] - $reach}]
-    set high [expr {[$box xMax] + $reach}]
-    for {set x [expr {$low / $bucket}]} {$x <= $high / $bucket} {incr x} {
-        if {![dict exists $cells_by_place [$box yMin],$x]} continue
-        foreach other [dict get $cells_by_place [$box yMin],$x] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] >= $low && [$other_box xMin] <= $high} {
-                dict set neighbours [$other getName] $other
-            }
-        }
-    }
-}
-foreach {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-utl::report "ECO $mode: $added cells added, $resized resized, [dict size $moved] moved or resized, [llength $changed] changed since routing, [dict size $neighbours] cells beside them, $rerouted nets rerouted"
+utl::report "ECO $mode: $added cells added, $resized resized, [dict size $moved] moved or resized, $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $::build/reports/${output}_congestion.rpt
 puts $report "cells_added $added"
 puts $report "cells_resized $resized"
@@ -176,6 +124,14 @@ if {![setting ECO_ROUTE]} {
 }
 
 # DETAILED ROUTE
+# Every net is routed again from its global route. Routed with the untouched nets' wires kept, the router
+# stopped twice in its third iteration (DRT-1231) on pins of nets that it wanted to reroute and whose access
+# it had not analysed: an SI pin beside a hold buffer, and a copied clock gate's output.
+foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 detailed_route -output_drc $::build/reports/${output}_drc.rpt -droute_end_iter [setting ROUTE_END_ITERATION] \
     -verbose 1
 if {![design_is_routed]} {

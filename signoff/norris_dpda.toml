@@ -1,6 +1,7 @@
 include = ["signoff/norris_dpda.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
-# Mutant 1's equivalence proof took 18 to 25 CPU seconds on this machine, at the edge of its time limit.
+# The command's time-outs doubled for runs beside the flow on a shared machine. The mutants' equivalence
+# proofs keep their fixed limit of 20 CPU seconds, which patience does not scale.
 patience = 2
 
 [files]
