@@ -88,7 +88,7 @@ ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN EXTRACT_CUT_RESISTANCE MIN_CLOCK
     ROUTE_END_ITERATION NUM_CORES
 
 $(STAMPS)/eco: FORCE $(BUILD_DIR)/route.odb
-	@flow/stamp.sh $@ "$(call settings,$(ECO_SETTINGS))" $(STAMPS)/route flow/eco.tcl flow/constraints/shift.sdc
+	@flow/stamp.sh $@ "$(call settings,$(ECO_SETTINGS))" $(STAMPS)/route flow/eco.tcl flow/constraints/shift.sdc flow/constraints/flow_shift.sdc
 
 # FILL
 $(STAMPS)/final: FORCE $(BUILD_DIR)/eco.odb
@@ -124,7 +124,7 @@ $(BUILD_DIR)/eco.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	ECO_INPUT=route ECO_OUTPUT=eco_func ECO_MODE=func ECO_SPEF=route ECO_ROUTE=0 \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_func.log
-	ECO_INPUT=eco_func ECO_OUTPUT=eco ECO_MODE=shift ECO_SPEF=route ECO_ROUTE=1 FLOW_SDC=flow/constraints/shift.sdc \
+	ECO_INPUT=eco_func ECO_OUTPUT=eco ECO_MODE=shift ECO_SPEF=route ECO_ROUTE=1 FLOW_SDC=flow/constraints/flow_shift.sdc FLOW_CORNERS=fast \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 $(BUILD_DIR)/final.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports

@@ -29,8 +29,13 @@ foreach vt $::env(CLOCK_VT) {
 # LIBERTY
 # The SRAM views are typical only, so both corners read the same file for them (OpenSTA warns STA-1140 on the
 # second read and keeps one library for both corners). The constraints derate their arcs.
-define_corners slow fast
+# A session can load the fast corner alone (FLOW_CORNERS). With both loaded, the divided clk_cfg takes the slow
+# corner's latency up to its divider at the fast corner too, and hold repair then mends misses that sign-off,
+# one corner a session, does not see.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]
+define_corners {*}$corners
 foreach {corner tag} {slow SS fast FF} {
+    if {$corner ni $corners} continue
     foreach vt $::env(ASAP7_USE_VT) {
         foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz OA_${vt}_${tag}_nldm_211120.lib.gz \
                           INVBUF_${vt}_${tag}_nldm_220122.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
@@ -120,7 +125,7 @@ proc set_cut_resistance {} {
 # Extracted parasitics from a SPEF, for both corners. The kit has one set of extraction rules.
 proc read_extracted {spef} {
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         read_spef -corner $corner $spef
     }
     sta::set_path_divider /
