@@ -215,7 +215,7 @@ The flow times the layout with its own constraints: the functional clocks and bu
 - Scan stitching joins the chains to the scan ports after the port buffers are placed, so it gives each of the 32 scan ports a buffer of its own at the pin.
 - Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the usable tracks cut by half on M2, 30% on M3 and 25% above. Repair of slew, setup and hold then runs twice on the global routes, each round followed by legalization and an incremental route, because the first round times its new nets on placement estimates and lost up to 50 ps against the routed wires in runs route-1 and route-2.
 - Detailed routing writes the routed database and its extracted parasitics, taken as sign-off takes them (OpenRCX with the kit's rules and the platform's via resistances).
-- The ECO stage repairs the routed database on those parasitics. A first pass, in functional mode, repairs slew, setup (5 ps margin) and hold (5 ps). A second pass repairs hold in scan shift, where clk_smp and clk_core are one tester clock and their crossings get a hold check. New and resized cells are legalized with every other cell locked, the touched nets lose their wires, and one incremental global route and one detailed route finish both passes. The nets of every cell that abuts a new or moved cell are routed again as well, because such a cell can lose the access points of its pins and the router then stops (DRT-1231, seen on the first trial). The respin's scripts start from the same steps.
+- The ECO stage repairs the routed database on those parasitics. A first pass, in functional mode, repairs slew, setup (5 ps margin) and hold (5 ps). A second pass repairs hold in scan shift, where clk_smp and clk_core are one tester clock and their crossings get a hold check. It too leaves scan_en free, because OpenSTA passes no rising edge through a clock gate whose SE is held at 1: under the shift mode's case analysis clk_cfg loses the latency of its master up to the divider gate, and the registers behind the copied clock gates lose their clock. It loads the fast corner alone, as sign-off times one corner a session. New and resized cells are legalized with every other cell locked, and the touched nets get new global routes. One detailed route then finishes both passes, and it routes every net again from its global route. With the other nets' wires kept, the router analyses pin access only for the touched nets, and it stopped twice in its third iteration (DRT-1231) when it came to reroute an untouched net beside them. A full detailed route takes about as long as one over a few nets, since its first iterations sweep the whole die either way.
 - Fill follows, with decaps first and each row filled in its own threshold voltage.
 
 Each pass writes what it added (cells added and resized, nets rerouted) to its report in the build folder.
