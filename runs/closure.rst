@@ -21,7 +21,7 @@ A second trial, which also rerouted the nets of every cell abutting a changed on
 route-3: the closure flow
 -------------------------
 
-route-3 ran the whole flow in the work tree at commit 5613e53, with the RTL of commit 3079c46 (the store's control copies) and the eco stage as now committed. Stage figures, from the flow's own reports (SS, func, layout constraints)::
+route-3 ran the whole flow in the work tree at commit bd5fcce, with the RTL of commit 3079c46 (the store's control copies) and the eco stage as now committed. Stage figures, from the flow's own reports (SS, func, layout constraints)::
 
     stage                 cells    area um2   WNS ps    TNS ps    hold ps
     synthesis             75,585   8,624

@@ -8,25 +8,25 @@ The picture is the routed design of run route-3: capture register files in the w
 
 ## Status
 
-The design is routed, repaired on its extracted layout and streamed, and the whole sign-off has run on it, but it is **not signed off**. Run route-3 built the block in the work tree at commit 5613e53, from synthesis to GDS, and `make signoff` ran on it: SIGNOFF FAIL with 22 checks passed, among them lvs, equiv, rtl, gatesim, power, ir, drc, routing, crossings, mutants and goals, and the project's own scan, reset and cells checks pass. Its shift-mode repair had been timed with a clock lost at the scan-enabled clock gates, and its hold buffers cost 161 ps of setup. Run route-3b repeats that repair with the fix of commit 9d76a90 on route-3's routed database: setup passes in both modes at every corner (+25.1 ps at SS), and hold misses only at FF, by 23.3 ps at ten write-data pins of one capture register file, where the repair stage's final detailed route lengthened the write clock's wire. On route-3b the command ran its parasitics, corners, slack, clocks and electrical checks and the project ran its own scan, cells and clock checks; every other figure below is route-3's. Each remaining miss stands in signoff/pending with its figure and cause.
+The design is routed, repaired on its extracted layout and streamed, and the whole sign-off has run on it, but it is **not signed off**. Run route-3 built the block in the work tree at commit bd5fcce, from synthesis to GDS, and `make signoff` ran on it: SIGNOFF FAIL with 22 checks passed, among them lvs, equiv, rtl, gatesim, power, ir, drc, routing, crossings, mutants and goals, and the project's own scan, reset and cells checks pass. Its shift-mode repair had been timed with a clock lost at the scan-enabled clock gates, and its hold buffers cost 161 ps of setup. Run route-3b repeats that repair with the fix of commit 9d76a90 on route-3's routed database: setup passes in both modes at every corner (+25.1 ps at SS), and hold misses only at FF, by 23.3 ps at ten write-data pins of one capture register file, where the repair stage's final detailed route lengthened the write clock's wire. On route-3b the command ran its parasitics, corners, slack, clocks and electrical checks and the project ran its own scan, cells and clock checks; every other figure below is route-3's. Each remaining miss stands in signoff/pending with its figure and cause.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Processing of a capture | at most 43,000 clk_core cycles | 42,571 (exactly 42,563 from the core's capture of the completion to the end of processing, checked in every run) | route-3, 5613e53 (bench on RTL) |
-| clk_core at SS | 941.176 ps, setup slack not negative | +25.1 ps at SS (route-3b); -161.1 ps in route-3, from the first shift repair's hold buffers; -55.3 ps in route-2 | route-3b, 9d76a90; route-3, 5613e53 (sign-off, extracted) |
+| Processing of a capture | at most 43,000 clk_core cycles | 42,571 (exactly 42,563 from the core's capture of the completion to the end of processing, checked in every run) | route-3, bd5fcce (bench on RTL) |
+| clk_core at SS | 941.176 ps, setup slack not negative | +25.1 ps at SS (route-3b); -161.1 ps in route-3, from the first shift repair's hold buffers; -55.3 ps in route-2 | route-3b, 9d76a90; route-3, bd5fcce (sign-off, extracted) |
 | Hold, every corner and mode | not negative | SS and TT pass in both modes (+9.4 and +3.1 ps); **-23.3 ps** at FF in both modes, 10 write-data pins of `u_capture.ref_ram0`; output hold passes | route-3b, 9d76a90 (sign-off, extracted) |
-| Setup and hold uncertainty | 3% of each period, 8 ps | as specified in the SDC; sdc, constrained and exceptions pass | route-3, 5613e53 |
-| Port budgets | streams 815 ps in, AXI 1,035 in and 940 out, irq 940 | as specified, from the mean register arrival; port skew 15.6 ps (clk_core), 16.2 ps (clk_cfg), 5.6 ps (clk_smp) at SS | route-3, 5613e53 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | as specified in the SDC; sdc, constrained and exceptions pass | route-3, bd5fcce |
+| Port budgets | streams 815 ps in, AXI 1,035 in and 940 out, irq 940 | as specified, from the mean register arrival; port skew 15.6 ps (clk_core), 16.2 ps (clk_cfg), 5.6 ps (clk_smp) at SS | route-3, bd5fcce |
 | clk_core insertion and skew | at most 350 ps and 80 ps | **366.6 ps** at SS (a basis store macro's clock pin); skew 52.4 ps SS, 47.7 ps FF, 44.2 ps TT, extracted | route-3b, 9d76a90 (`check-clock`) |
 | Clock-pin slew | sign-off: 60 ps at TT | **76.6 ps** at three lockup latches' clock pins (3 of 9,704 pins) | route-3b, 9d76a90 |
-| Modes, scan, clock gating | func and shift, 16 chains, gating | both modes timed; 16 chains of 605 to 606 flops, 9 lockup latches, 32 scan port buffers, every chain shifts its pattern on the final netlist; 36 clock gates in the RTL, 358 copies in the tree | route-3, 5613e53 (`check-scan`) |
-| SLVT share | at most 32% of cells | 762 of 85,836 cells (0.89%), all in the clock tree | route-3, 5613e53 (`check-cells`) |
-| Outline | 45,990 to 46,010 um2, 1.6:1, long side east-west | 271.296 x 169.560 um die (46,001 um2, 1.600), 51.9% at floorplan, 56.6% routed (cells, taps and SRAMs) | route-3, 5613e53 |
-| Signal layers | M1 to M7 | no signal wire above M7; 0 global-route overflow | route-3, 5613e53 |
-| Routing and DRC | no marker | 0 router markers, 0 opens, 0 shorts; DRC passes (96 of 476 windows); LVS passes | route-3, 5613e53 |
-| Static IR drop | at most 3% per rail | VDD 1.94%, VSS 1.95%; 119.5 mW in the workload | route-3, 5613e53 |
-| Spare cells | at most 3% of cell area, one within 40 um | 0.62% of cell area after routing; 33.6 um at most from any point to a spare | route-3, 5613e53 (`check-cells`) |
-| Size | about 51,000 placed cells | 85,836 placed cells, 10,534 um2 after routing | route-3, 5613e53 |
+| Modes, scan, clock gating | func and shift, 16 chains, gating | both modes timed; 16 chains of 605 to 606 flops, 9 lockup latches, 32 scan port buffers, every chain shifts its pattern on the final netlist; 36 clock gates in the RTL, 358 copies in the tree | route-3, bd5fcce (`check-scan`) |
+| SLVT share | at most 32% of cells | 762 of 85,836 cells (0.89%), all in the clock tree | route-3, bd5fcce (`check-cells`) |
+| Outline | 45,990 to 46,010 um2, 1.6:1, long side east-west | 271.296 x 169.560 um die (46,001 um2, 1.600), 51.9% at floorplan, 56.6% routed (cells, taps and SRAMs) | route-3, bd5fcce |
+| Signal layers | M1 to M7 | no signal wire above M7; 0 global-route overflow | route-3, bd5fcce |
+| Routing and DRC | no marker | 0 router markers, 0 opens, 0 shorts; DRC passes (96 of 476 windows); LVS passes | route-3, bd5fcce |
+| Static IR drop | at most 3% per rail | VDD 1.94%, VSS 1.95%; 119.5 mW in the workload | route-3, bd5fcce |
+| Spare cells | at most 3% of cell area, one within 40 um | 0.62% of cell area after routing; 33.6 um at most from any point to a spare | route-3, bd5fcce (`check-cells`) |
+| Size | about 51,000 placed cells | 85,836 placed cells, 10,534 um2 after routing | route-3, bd5fcce |
 
 Runs and their commits are in the runs table (runs/README.rst), with a record of each run that decided something; the record "Closure" covers route-3. The placed cell count is 68% above the plan's estimate at LANES = 3, the smallest lane count that meets the cycle limit; the record "First placement" gives the reasons.
 
