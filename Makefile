@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 export TMPDIR := /tmp
 
 STAMPS   = $(BUILD_DIR)/stamps
-LOGS     = $(BUILD_DIR)/logs
+LOGS    ?= $(BUILD_DIR)/logs
 OPENROAD = openroad -no_init -no_splash -exit
 TOOLS   := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V 2>&1 | head -1)
 SDC_FILES = $(wildcard flow/constraints/*.sdc)
@@ -164,15 +164,16 @@ check-floorplan-bad:
 # slew at the typical corner, one corner a session.
 # Without SPEF files the check reads placement parasitics.
 CLOCK_CHECK_DB ?= $(BUILD_DIR)/cts.odb
+CLOCK_REPORTS ?= $(BUILD_DIR)/reports
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 CLOCK_SPEF_TYPICAL ?=
 
 check-clock: $(CLOCK_CHECK_DB)
-	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	@mkdir -p $(LOGS) $(CLOCK_REPORTS)
 	@failed=""; \
 	for corner in slow fast typical; do \
-	    report=$(BUILD_DIR)/reports/clock_$$corner.rpt; \
+	    report=$(CLOCK_REPORTS)/clock_$$corner.rpt; \
 	    rm -f $$report; \
 	    spef=$$(case $$corner in slow) echo "$(CLOCK_SPEF_SLOW)";; fast) echo "$(CLOCK_SPEF_FAST)";; \
 	        typical) echo "$(CLOCK_SPEF_TYPICAL)";; esac); \
@@ -203,16 +204,24 @@ check-clock-bad: $(BUILD_DIR)/placed.odb
 	done
 
 # SIGN-OFF
-# The sign-off command on the final layout, then the project's own checks, whatever the first said. Each
-# own check's miss is open only under its key in signoff/pending.
+# Revision A, revision A with the overflow flag, and revision B each go through the sign-off command with their
+# own configuration. The project's own checks run on revision A and on revision B, whatever the command said,
+# and each own check's miss is open only under its key in signoff/pending. Two jobs: revision A's sign-off
+# runs beside the first ECO route, and the flag's beside the second. With SIGNOFF_ARGS=--record the three
+# runs write their figures to runs/signoff.csv one after the other.
 OWN_CHECKS = scan_shift:check-scan xprop:check-xprop cells:check-cells clock_tree:check-clock
+SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
-# The sign-off command and the project's own checks run side by side; the command's output follows theirs.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+signoff:
+	$(MAKE) $(if $(findstring --record,$(SIGNOFF_ARGS)),-j 1,-j 2) --output-sync=target \
+	    signoff-reva signoff-flag signoff-revb
+
+# The sign-off command and the own checks run side by side; the command's output follows theirs.
+signoff-reva: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & command=$$!; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_ARGS) \
+	    > $(LOGS)/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) -j 3 $(foreach corner,SS TT FF,$(BUILD_DIR)/views/$(DESIGN)_$(corner).spef) || status=1; \
 	CLOCK_CHECK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_SLOW=$(BUILD_DIR)/views/$(DESIGN)_SS.spef \
 	    CLOCK_SPEF_FAST=$(BUILD_DIR)/views/$(DESIGN)_FF.spef CLOCK_SPEF_TYPICAL=$(BUILD_DIR)/views/$(DESIGN)_TT.spef \
@@ -220,6 +229,43 @@ signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	wait $$command || status=1; \
 	cat $(LOGS)/signoff.log; \
 	exit $$status
+
+# Revision A with change 2 alone, and its XOR against revision A.
+signoff-flag: $(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/synth_flag/synth.v \
+    $(BUILD_DIR)/final.gds
+	@mkdir -p $(LOGS)
+	@status=0; \
+	signoff run signoff/$(DESIGN)_flag.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_flag $(SIGNOFF_ARGS) \
+	    > $(LOGS)/signoff_flag.log 2>&1 || status=1; \
+	$(MAKE) check-xor REVB=$(BUILD_DIR)/eco_flag.gds XOR_LOG=$(LOGS)/check_xor_flag.log || status=1; \
+	cat $(LOGS)/signoff_flag.log; \
+	exit $$status
+
+# Revision B: the sign-off command beside the own checks on its database, RTL and extracted views, then the
+# XOR against revision A and the XOR's bad case.
+REVB_VIEWS = $(BUILD_DIR)/views_revb
+REVB_CHECKS_ENV = SCAN_DB=$(BUILD_DIR)/eco_skip.odb CELLS_DB=$(BUILD_DIR)/eco_skip.odb \
+    XPROP_DESIGN=$(BUILD_DIR)/rtl_revb/design.json CHECKS=$(BUILD_DIR)/checks_revb LOGS=$(BUILD_DIR)/logs/revb \
+    CLOCK_REPORTS=$(BUILD_DIR)/reports/revb CLOCK_CHECK_DB=$(BUILD_DIR)/eco_skip.odb \
+    CLOCK_SPEF_SLOW=$(REVB_VIEWS)/$(DESIGN)_SS.spef CLOCK_SPEF_FAST=$(REVB_VIEWS)/$(DESIGN)_FF.spef \
+    CLOCK_SPEF_TYPICAL=$(REVB_VIEWS)/$(DESIGN)_TT.spef
+
+signoff-revb: $(BUILD_DIR)/eco_skip.odb $(BUILD_DIR)/eco_skip.gds $(BUILD_DIR)/synth_revb/synth.v \
+    $(BUILD_DIR)/rtl_revb/design.json $(BUILD_DIR)/final.gds
+	@mkdir -p $(LOGS)/revb
+	@status=0; \
+	signoff run signoff/$(DESIGN)_revb.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_revb $(SIGNOFF_ARGS) \
+	    > $(LOGS)/signoff_revb.log 2>&1 & command=$$!; \
+	$(MAKE) -j 3 FINAL_DB=$(BUILD_DIR)/eco_skip.odb VIEWS=$(REVB_VIEWS) VIEWS_WORK=$(BUILD_DIR)/views_revb_work \
+	    $(foreach corner,SS TT FF,$(REVB_VIEWS)/$(DESIGN)_$(corner).spef) || status=1; \
+	$(REVB_CHECKS_ENV) python3 scripts/own_checks.py $(BUILD_DIR)/own_checks_revb $(OWN_CHECKS) || status=1; \
+	wait $$command || status=1; \
+	$(MAKE) check-xor XOR_LOG=$(LOGS)/check_xor_revb.log || status=1; \
+	$(MAKE) check-xor-bad || status=1; \
+	cat $(LOGS)/signoff_revb.log; \
+	exit $$status
+
+.PHONY: signoff-reva signoff-flag signoff-revb
 
 early: $(CHECK_DB)
 	signoff run signoff/$(DESIGN).toml --early $(CHECK_DB) --out build/signoff-early
@@ -279,8 +325,11 @@ ECO_PATCHES_revb = eco/flag.patch eco/skip.patch
 BENCH_REVISION_flag = flag
 BENCH_REVISION_revb = B
 
-$(BUILD_DIR)/rtl_flag/design.json $(BUILD_DIR)/rtl_revb/design.json: $(BUILD_DIR)/rtl_%/design.json: design.json \
-    $(RTL_FILES) eco/flag.patch eco/skip.patch
+# Like revision A's stages, each copy, netlist and ECO database is redone when its stamp changes.
+$(STAMPS)/rtl_flag $(STAMPS)/rtl_revb: $(STAMPS)/rtl_%: FORCE
+	@flow/stamp.sh $@ "$(ECO_PATCHES_$*) $(BENCH_REVISION_$*)" design.json $(RTL_FILES) $(ECO_PATCHES_$*)
+
+$(BUILD_DIR)/rtl_flag/design.json $(BUILD_DIR)/rtl_revb/design.json: $(BUILD_DIR)/rtl_%/design.json: $(STAMPS)/rtl_%
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
@@ -292,33 +341,40 @@ $(BUILD_DIR)/rtl_flag/design.json $(BUILD_DIR)/rtl_revb/design.json: $(BUILD_DIR
 	    d["bench"]["plusargs"] = [run + " +revision=" + sys.argv[2] for run in d["bench"]["plusargs"] + ["+test=overflow"]]; \
 	    json.dump(d, open(path, "w"), indent=2)' $(@D) $(BENCH_REVISION_$*)
 
-$(BUILD_DIR)/synth_flag/synth.v $(BUILD_DIR)/synth_revb/synth.v: $(BUILD_DIR)/synth_%/synth.v: \
-    $(BUILD_DIR)/rtl_%/design.json $(wildcard flow/synth*)
+$(STAMPS)/synth_flag $(STAMPS)/synth_revb: $(STAMPS)/synth_%: FORCE $(BUILD_DIR)/rtl_%/design.json
+	@flow/stamp.sh $@ "$(call settings,ASAP7_USE_VT)" $(STAMPS)/rtl_$* $(wildcard flow/synth*)
+
+$(BUILD_DIR)/synth_flag/synth.v $(BUILD_DIR)/synth_revb/synth.v: $(BUILD_DIR)/synth_%/synth.v: $(STAMPS)/synth_%
 	@mkdir -p $(LOGS) $(@D)
-	DESIGN_JSON=$< SYNTH_OUTPUT_DIR=$(@D) SYNTH_THREADS=$(NUM_CORES) yosys -c flow/synth.tcl 2>&1 \
-	    | tee $(LOGS)/synth_$*.log > /dev/null
+	DESIGN_JSON=$(BUILD_DIR)/rtl_$*/design.json SYNTH_OUTPUT_DIR=$(@D) SYNTH_THREADS=$(NUM_CORES) \
+	    yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth_$*.log > /dev/null
 	@tail -8 $(@D)/synth_stat.txt
 
 synth-flag: $(BUILD_DIR)/synth_flag/synth.v
 synth-revb: $(BUILD_DIR)/synth_revb/synth.v
 
 # The respin's changes rewire spare cells of revision A's final database and route only the nets that they touch.
-$(BUILD_DIR)/eco_flag.odb: $(BUILD_DIR)/final.odb flow/eco_flag.tcl
-	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
-	$(OPENROAD) flow/eco_flag.tcl 2>&1 | tee $(LOGS)/eco_flag.log
-	@cat $(BUILD_DIR)/reports/eco_flag.rpt
+# Change 2 (the flag) comes first, so that its database is a complete revision if change 1 is dropped.
+RESPIN_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_END_ITERATION \
+    EXTRACT_CUT_RESISTANCE FLOW_SDC NUM_CORES
 
-$(BUILD_DIR)/eco_skip.odb: $(BUILD_DIR)/eco_flag.odb flow/eco_skip.tcl
+$(STAMPS)/eco_flag: FORCE $(BUILD_DIR)/final.odb
+	@flow/stamp.sh $@ "$(call settings,$(RESPIN_SETTINGS))" $(STAMPS)/final flow/eco_flag.tcl flow/eco_common.tcl
+
+$(STAMPS)/eco_skip: FORCE $(BUILD_DIR)/eco_flag.odb
+	@flow/stamp.sh $@ "$(call settings,$(RESPIN_SETTINGS))" $(STAMPS)/eco_flag flow/eco_skip.tcl flow/eco_common.tcl
+
+$(BUILD_DIR)/eco_flag.odb: $(STAMPS)/eco_flag
+$(BUILD_DIR)/eco_skip.odb: $(STAMPS)/eco_skip
+$(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_skip.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
-	$(OPENROAD) flow/eco_skip.tcl 2>&1 | tee $(LOGS)/eco_skip.log
-	@cat $(BUILD_DIR)/reports/eco_skip.rpt
+	$(OPENROAD) flow/$(basename $(notdir $@)).tcl 2>&1 | tee $(LOGS)/$(basename $(notdir $@)).log
+	@cat $(BUILD_DIR)/reports/$(basename $(notdir $@)).rpt
 
 eco-flag: $(BUILD_DIR)/eco_flag.odb
 eco-skip: $(BUILD_DIR)/eco_skip.odb
 
 .PHONY: synth-flag synth-revb eco-flag eco-skip
-
-$(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_skip.odb: flow/eco_common.tcl
 
 # GDS XOR
 # Revision B keeps every layer of revision A below M1. The bad case moves one logic cell of revision A by one
@@ -328,10 +384,12 @@ REVB ?= $(BUILD_DIR)/eco_skip.gds
 XOR_LAYERS  = $(PLATFORM_DIR)/KLayout/asap7.lyp
 XOR_SITE_UM = 0.054
 
+XOR_LOG ?= $(LOGS)/check_xor.log
+
 check-xor: $(REVA) $(REVB)
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) scripts/gds_xor.py compare --reference $(REVA) --revised $(REVB) --layer-properties $(XOR_LAYERS) \
-	    2>&1 | tee $(LOGS)/check_xor.log
+	    2>&1 | tee $(XOR_LOG)
 
 check-xor-bad: $(REVA)
 	@mkdir -p $(LOGS)

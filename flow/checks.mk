@@ -1,4 +1,4 @@
-CHECKS = build/checks
+CHECKS ?= $(BUILD_DIR)/checks
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-cells check-cells-bad
 
@@ -62,13 +62,17 @@ check-scan-bad:
 	done
 
 # FOUR-STATE RESET CHECK
+# XPROP_DESIGN names the design file whose RTL is checked, revision A's unless given.
 XPROP_DIR = $(CHECKS)/xprop
 XPROP_SOURCES = tb/xprop_tb.sv tb/asap7_clock_gates.v $(wildcard tb/models/*.v)
+XPROP_DESIGN ?= design.json
+XPROP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(XPROP_DESIGN) 2>/dev/null)
 
 check-xprop:
 	@mkdir -p $(XPROP_DIR) $(LOGS)
-	test -n "$(RTL_FILES)"
-	iverilog -g2012 -o $(XPROP_DIR)/xprop.vvp -s xprop_tb $(XPROP_SOURCES) $(RTL_FILES) > $(XPROP_DIR)/compile.log 2>&1
+	test -n "$(XPROP_RTL)"
+	iverilog -g2012 -o $(XPROP_DIR)/xprop.vvp -s xprop_tb $(XPROP_SOURCES) $(XPROP_RTL) > $(XPROP_DIR)/compile.log 2>&1
 	vvp -n $(XPROP_DIR)/xprop.vvp > $(LOGS)/check_xprop.log 2>&1
 	@grep -E "^(PASS|FAIL|CHECK)" $(LOGS)/check_xprop.log
 	@grep -q "^CHECK XPROP PASS" $(LOGS)/check_xprop.log

@@ -525,17 +525,28 @@ def check_spares(block, settings):
                and not any(member.getMaster().getName().startswith("SDFH")
                            and clock_root(member.findITerm("CLK").getNet()) == "clk_core" for member in members)]
     check("spares", "every grid cluster has a scan flop on clk_core", not no_flop, ", ".join(no_flop[:5]))
-    loose = []
+    # A free spare gate drives nothing and has every input on a tie cell. A gate that an ECO took into use
+    # drives a load, and every input then needs a driver of its own.
+    loose, used = [], 0
     for inst in spares:
         if inst.getMaster().getName().startswith(("SDFH", "TIE")):
             continue
+        in_use = any(iterm.isOutputSignal() and iterm.getNet() is not None
+                     and len(iterm.getNet().getITerms()) + len(iterm.getNet().getBTerms()) > 1
+                     for iterm in inst.getITerms())
+        used += in_use
         for iterm in inst.getITerms():
-            if iterm.isInputSignal():
-                source = driver(iterm.getNet()) if iterm.getNet() is not None else None
-                if source is None or isinstance(source, odb.dbBTerm) or \
-                        not source.getInst().getMaster().getName().startswith("TIE"):
-                    loose.append(plain(inst.getName()))
-    check("spares", "every spare gate input tied", not loose, ", ".join(loose[:5]))
+            if not iterm.isInputSignal():
+                continue
+            source = driver(iterm.getNet()) if iterm.getNet() is not None else None
+            if in_use:
+                if source is None:
+                    loose.append(f"{plain(inst.getName())}/{iterm.getMTerm().getName()}")
+            elif source is None or isinstance(source, odb.dbBTerm) or \
+                    not source.getInst().getMaster().getName().startswith("TIE"):
+                loose.append(f"{plain(inst.getName())}/{iterm.getMTerm().getName()}")
+    check("spares", "every free spare gate tied, every used one driven", not loose,
+          f"{used} in use; " + ", ".join(loose[:5]) if loose else f"{used} in use")
 
     points = [((a + c) // 2, (b + d) // 2) for a, b, c, d in map(box_of, spares)]
     reach = number(settings, "SPARE_REACH") * dbu

@@ -4,10 +4,13 @@ design = "design.json"
 # proofs keep their fixed limit of 20 CPU seconds, which patience does not scale.
 patience = 2
 
+[vars]
+build = "build/norris_dpda"
+
 [files]
-synth = "build/norris_dpda/synth.v"
-odb = "build/norris_dpda/final.odb"
-gds = "build/norris_dpda/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # MACROS
 [[macro]]

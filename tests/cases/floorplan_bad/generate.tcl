@@ -79,6 +79,9 @@ foreach {name master} {bank0_lo fakeram7_256x256 bank0_hi fakeram7_256x256 bank1
 }
 # A spare cluster without a flop, one input left open.
 lappend body "  NAND2x1_ASAP7_75t_L spare_0_0_0 (.A(zero));"
+# A spare gate taken into use with one input left open.
+lappend body "  NAND2x1_ASAP7_75t_L spare_0_0_1 (.A(stage1_q), .Y(spare_used));"
+lappend body "  BUFx2_ASAP7_75t_L patched_load (.A(spare_used));"
 lappend body "  INVx1_ASAP7_75t_L intruder (.A(zero));"
 lappend body "  BUFx2_ASAP7_75t_L high_wire (.A(zero), .Y(routed));"
 lappend body "  BUFx2_ASAP7_75t_L high_load (.A(routed));"
@@ -89,7 +92,7 @@ puts $file "module norris_dpda ([join [dict keys $declarations] {, }]);"
 dict for {name declaration} $declarations {
     puts $file "  $declaration"
 }
-puts $file "  wire zero, stage1_q, routed;"
+puts $file "  wire zero, stage1_q, routed, spare_used;"
 puts $file [join $body "\n"]
 puts $file "endmodule"
 close $file
