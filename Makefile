@@ -213,7 +213,7 @@ OWN_CHECKS = scan_shift:check-scan xprop:check-xprop cells:check-cells clock_tre
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
 signoff:
-	$(MAKE) $(if $(findstring --record,$(SIGNOFF_ARGS)),-j 1,-j 2) --output-sync=target \
+	$(MAKE) $(if $(findstring --record,$(SIGNOFF_ARGS)),-j 1,-j 2) --output-sync=target $(KEEP_OLD) \
 	    signoff-reva signoff-flag signoff-revb
 
 # The sign-off command and the own checks run side by side; the command's output follows theirs.
@@ -222,10 +222,10 @@ signoff-reva: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_ARGS) \
 	    > $(LOGS)/signoff.log 2>&1 & command=$$!; \
-	$(MAKE) -j 3 $(foreach corner,SS TT FF,$(BUILD_DIR)/views/$(DESIGN)_$(corner).spef) || status=1; \
+	$(MAKE) -j 3 $(KEEP_OLD) $(foreach corner,SS TT FF,$(BUILD_DIR)/views/$(DESIGN)_$(corner).spef) || status=1; \
 	CLOCK_CHECK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_SLOW=$(BUILD_DIR)/views/$(DESIGN)_SS.spef \
 	    CLOCK_SPEF_FAST=$(BUILD_DIR)/views/$(DESIGN)_FF.spef CLOCK_SPEF_TYPICAL=$(BUILD_DIR)/views/$(DESIGN)_TT.spef \
-	    python3 scripts/own_checks.py $(BUILD_DIR)/own_checks $(OWN_CHECKS) || status=1; \
+	    OLD_FILES="$(OLD_FILES)" python3 scripts/own_checks.py $(BUILD_DIR)/own_checks $(OWN_CHECKS) || status=1; \
 	wait $$command || status=1; \
 	cat $(LOGS)/signoff.log; \
 	exit $$status
@@ -237,18 +237,18 @@ signoff-flag: $(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/s
 	@status=0; \
 	signoff run signoff/$(DESIGN)_flag.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_flag $(SIGNOFF_ARGS) \
 	    > $(LOGS)/signoff_flag.log 2>&1 || status=1; \
-	$(MAKE) check-xor REVB=$(BUILD_DIR)/eco_flag.gds XOR_LOG=$(LOGS)/check_xor_flag.log || status=1; \
+	$(MAKE) $(KEEP_OLD) check-xor REVB=$(BUILD_DIR)/eco_flag.gds XOR_LOG=$(LOGS)/check_xor_flag.log || status=1; \
 	cat $(LOGS)/signoff_flag.log; \
 	exit $$status
 
 # Revision B: the sign-off command beside the own checks on its database, RTL and extracted views, then the
 # XOR against revision A and the XOR's bad case.
-REVB_VIEWS = $(BUILD_DIR)/views_revb
+REVB_VIEW_DIR = $(BUILD_DIR)/views_revb
 REVB_CHECKS_ENV = SCAN_DB=$(BUILD_DIR)/eco_skip.odb CELLS_DB=$(BUILD_DIR)/eco_skip.odb \
     XPROP_DESIGN=$(BUILD_DIR)/rtl_revb/design.json CHECKS=$(BUILD_DIR)/checks_revb LOGS=$(BUILD_DIR)/logs/revb \
     CLOCK_REPORTS=$(BUILD_DIR)/reports/revb CLOCK_CHECK_DB=$(BUILD_DIR)/eco_skip.odb \
-    CLOCK_SPEF_SLOW=$(REVB_VIEWS)/$(DESIGN)_SS.spef CLOCK_SPEF_FAST=$(REVB_VIEWS)/$(DESIGN)_FF.spef \
-    CLOCK_SPEF_TYPICAL=$(REVB_VIEWS)/$(DESIGN)_TT.spef
+    CLOCK_SPEF_SLOW=$(REVB_VIEW_DIR)/$(DESIGN)_SS.spef CLOCK_SPEF_FAST=$(REVB_VIEW_DIR)/$(DESIGN)_FF.spef \
+    CLOCK_SPEF_TYPICAL=$(REVB_VIEW_DIR)/$(DESIGN)_TT.spef
 
 signoff-revb: $(BUILD_DIR)/eco_skip.odb $(BUILD_DIR)/eco_skip.gds $(BUILD_DIR)/synth_revb/synth.v \
     $(BUILD_DIR)/rtl_revb/design.json $(BUILD_DIR)/final.gds
@@ -256,12 +256,12 @@ signoff-revb: $(BUILD_DIR)/eco_skip.odb $(BUILD_DIR)/eco_skip.gds $(BUILD_DIR)/s
 	@status=0; \
 	signoff run signoff/$(DESIGN)_revb.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_revb $(SIGNOFF_ARGS) \
 	    > $(LOGS)/signoff_revb.log 2>&1 & command=$$!; \
-	$(MAKE) -j 3 FINAL_DB=$(BUILD_DIR)/eco_skip.odb VIEWS=$(REVB_VIEWS) VIEWS_WORK=$(BUILD_DIR)/views_revb_work \
-	    $(foreach corner,SS TT FF,$(REVB_VIEWS)/$(DESIGN)_$(corner).spef) || status=1; \
-	$(REVB_CHECKS_ENV) python3 scripts/own_checks.py $(BUILD_DIR)/own_checks_revb $(OWN_CHECKS) || status=1; \
+	$(MAKE) -j 3 $(KEEP_OLD) $(REVB_VIEWS) $(foreach corner,SS TT FF,$(REVB_VIEW_DIR)/$(DESIGN)_$(corner).spef) \
+	    || status=1; \
+	$(REVB_CHECKS_ENV) OLD_FILES="$(OLD_FILES)" python3 scripts/own_checks.py $(BUILD_DIR)/own_checks_revb $(OWN_CHECKS) || status=1; \
 	wait $$command || status=1; \
-	$(MAKE) check-xor XOR_LOG=$(LOGS)/check_xor_revb.log || status=1; \
-	$(MAKE) check-xor-bad || status=1; \
+	$(MAKE) $(KEEP_OLD) check-xor XOR_LOG=$(LOGS)/check_xor_revb.log || status=1; \
+	$(MAKE) $(KEEP_OLD) check-xor-bad || status=1; \
 	cat $(LOGS)/signoff_revb.log; \
 	exit $$status
 
@@ -306,6 +306,7 @@ ci-function:
 	$(MAKE) check-xprop-bad
 	$(MAKE) check-cells-bad
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-respin-names-bad
 
 ci-layout:
 	$(MAKE) NUM_CORES=8 place
@@ -341,14 +342,28 @@ $(BUILD_DIR)/rtl_flag/design.json $(BUILD_DIR)/rtl_revb/design.json: $(BUILD_DIR
 	    d["bench"]["plusargs"] = [run + " +revision=" + sys.argv[2] for run in d["bench"]["plusargs"] + ["+test=overflow"]]; \
 	    json.dump(d, open(path, "w"), indent=2)' $(@D) $(BENCH_REVISION_$*)
 
-$(STAMPS)/synth_flag $(STAMPS)/synth_revb: $(STAMPS)/synth_%: FORCE $(BUILD_DIR)/rtl_%/design.json
-	@flow/stamp.sh $@ "$(call settings,ASAP7_USE_VT)" $(STAMPS)/rtl_$* $(wildcard flow/synth*)
+# The equivalence check pairs registers by name, and Yosys numbers the few registers that it makes itself, so
+# each patched netlist takes revision A's names for those (scripts/respin_names.py).
+$(STAMPS)/synth_flag $(STAMPS)/synth_revb: $(STAMPS)/synth_%: FORCE $(BUILD_DIR)/rtl_%/design.json $(BUILD_DIR)/synth.v
+	@flow/stamp.sh $@ "$(call settings,ASAP7_USE_VT)" $(STAMPS)/rtl_$* $(STAMPS)/synth $(wildcard flow/synth*) \
+	    scripts/respin_names.py
 
 $(BUILD_DIR)/synth_flag/synth.v $(BUILD_DIR)/synth_revb/synth.v: $(BUILD_DIR)/synth_%/synth.v: $(STAMPS)/synth_%
 	@mkdir -p $(LOGS) $(@D)
 	DESIGN_JSON=$(BUILD_DIR)/rtl_$*/design.json SYNTH_OUTPUT_DIR=$(@D) SYNTH_THREADS=$(NUM_CORES) \
 	    yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth_$*.log > /dev/null
+	mv $@ $(@D)/synth_numbered.v
+	python3 scripts/respin_names.py $(BUILD_DIR)/synth.v $(@D)/synth_numbered.v $@ | tee -a $(LOGS)/synth_$*.log
 	@tail -8 $(@D)/synth_stat.txt
+
+# The bad case's numbered register reads the port where revision A's reads a register, so it has no partner.
+check-respin-names-bad:
+	@mkdir -p $(LOGS)
+	@python3 scripts/respin_names.py tests/cases/respin_names_bad/reference.v tests/cases/respin_names_bad/patched.v \
+	    $(LOGS)/respin_names_bad.v > $(LOGS)/check_respin_names_bad.log 2>&1 \
+	    && { echo "check-respin-names-bad: the renaming passed a register without a partner"; exit 1; }; \
+	diff <(sed -n 's/^respin_names: FAIL //p' $(LOGS)/check_respin_names_bad.log) tests/cases/respin_names_bad/expected.txt \
+	    && echo "respin_names_bad: failed as expected"
 
 synth-flag: $(BUILD_DIR)/synth_flag/synth.v
 synth-revb: $(BUILD_DIR)/synth_revb/synth.v
@@ -374,7 +389,7 @@ $(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_skip.odb:
 eco-flag: $(BUILD_DIR)/eco_flag.odb
 eco-skip: $(BUILD_DIR)/eco_skip.odb
 
-.PHONY: synth-flag synth-revb eco-flag eco-skip
+.PHONY: synth-flag synth-revb eco-flag eco-skip check-respin-names-bad
 
 # GDS XOR
 # Revision B keeps every layer of revision A below M1. The bad case moves one logic cell of revision A by one

@@ -72,6 +72,31 @@ interfaces.sdc      port budgets, driving cells and loads, read by both modes
 
 The port budgets count from the mean arrival of each clock at the block's registers. interfaces.sdc takes that arrival from the procedure at_mean_arrival of the sign-off installation (/opt/signoff/sdc.tcl), which a chip-level tool must also load, or replace by the block's insertion delays (Clocks) as fixed latencies. The chip balances its own registers and the AXI master to the block's insertion delay (Clocks). The layout flow itself uses flow.sdc and flow_shift.sdc, which are func.sdc and shift.sdc with scan_en left free, so that both modes' paths are repaired; they are not hand-off files.
 
+Hand-off views
+--------------
+
+``make views`` writes revision A's views into the build folder's views/ and ``make views-revb`` writes revision B's into views_revb/, each from its own routed database and GDS.
+
+==================  ==================================================================================
+File                Contents
+==================  ==================================================================================
+norris_dpda.gds     layout, M1 to M9, with the SRAMs as empty cells (the kit has no SRAM layouts)
+norris_dpda.lef     abstract, CLASS BLOCK, 271.296 x 169.560 um, 218 signal pins and the supply grid
+norris_dpda.v       netlist without fill, decap and tap cells
+norris_dpda_pg.v    netlist of every cell, with VDD and VSS ports
+norris_dpda_X.lib   timing model at corner X (SS, TT, FF), functional mode
+norris_dpda_X.spef  extracted parasitics; the kit has one RC model, so the three files carry the same RC
+\*.sdc              the constraints of both modes (Timing constraints)
+==================  ==================================================================================
+
+Each timing model is written in a session of its own, because with several corners loaded the fast model takes the slow clock-to-output. The models are written from func.sdc without the driving cells, which the chip adds itself.
+
+The model tool writes arcs only for clocks defined on ports, and clk_cfg is generated inside the block. For the models, clk_cfg is therefore defined on the clk_core port, and every AXI4-Lite, irq and rst_cfg_n arc is related to clk_core. Its value is that of the clk_cfg path, whose launching and capturing edge is a rising edge of clk_core. A chip-level timing run on the models times the AXI interface against every clk_core edge, one clk_core period, which is pessimistic. To time it against the two periods of clk_cfg, the chip's constraints need a multicycle of 2 on those ports, which holds because the block's clk_cfg rises on the clk_core edges where the chip's clk_cfg rises (Clocks). Flat timing on the netlist, the SPEF and func.sdc needs no such step.
+
+Ports without an arc in the models are scan_en (held at 0 in functional mode), the inputs that the slave never reads (s_axi_awprot, s_axi_arprot, s_axi_wstrb and the two low bits of each address) and bit 0 of each response, which is tied low.
+
+``make check-views`` (``check-views-revb`` for revision B) reads every view back in a second tool: each Liberty file, SPEF and SDC file in OpenSTA, both netlists in Yosys with the kit's cells, the LEF in OpenROAD and the GDS in KLayout. It compares ports, pins, outline and top cell across the views, and ``check-views-bad`` sees it fail on seven planted faults.
+
 Power
 -----
 

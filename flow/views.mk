@@ -1,10 +1,11 @@
 FINAL_DB   ?= $(BUILD_DIR)/final.odb
-VIEWS_WORK ?= build/views
+VIEWS_WORK ?= $(BUILD_DIR)/views_work
 VIEWS      = $(BUILD_DIR)/views
+VIEWS_GDS  ?= $(BUILD_DIR)/final.gds
 PYTHON_EXE ?= python3
 CORNERS    = SS TT FF
 
-.PHONY: gds views
+.PHONY: gds views views-revb check-views check-views-revb check-views-bad
 
 # GDS
 # No SRAM of the kit has a GDS layout (fakeregfile_128x64, fakeram7_256x256 and fakeram_256x128 alike), so each
@@ -16,7 +17,11 @@ SRAM_LEFS     = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).l
 SRAM_GDS      = $(wildcard $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/gds/$(master).gds))
 GDS_ALLOW_EMPTY = fake.*
 
-$(BUILD_DIR)/final.gds: $(FINAL_DB) flow/gds.tcl flow/gds.py
+# Each GDS is redone when its database's stamp or the two scripts change.
+$(STAMPS)/gds_final $(STAMPS)/gds_eco_flag $(STAMPS)/gds_eco_skip: $(STAMPS)/gds_%: FORCE $(BUILD_DIR)/%.odb
+	@flow/stamp.sh $@ "$(GDS_ALLOW_EMPTY)" $(STAMPS)/$* flow/gds.tcl flow/gds.py
+
+$(BUILD_DIR)/final.gds: $(STAMPS)/gds_final
 	@mkdir -p $(VIEWS_WORK)/logs
 	FINAL_DB=$(FINAL_DB) GDS_DEF=$(VIEWS_WORK)/final.def GDS_COUNTS=$(VIEWS_WORK)/final.counts \
 	    $(OPENROAD) flow/gds.tcl 2>&1 | tee $(VIEWS_WORK)/logs/gds_def.log
@@ -29,9 +34,9 @@ $(BUILD_DIR)/final.gds: $(FINAL_DB) flow/gds.tcl flow/gds.py
 gds: $(BUILD_DIR)/final.gds
 
 # The respin's GDS, one for each ECO database, by the same two steps as revision A's.
-$(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/eco_skip.gds: $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb flow/gds.tcl flow/gds.py
+$(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/eco_skip.gds: $(BUILD_DIR)/%.gds: $(STAMPS)/gds_%
 	@mkdir -p $(VIEWS_WORK)/logs
-	FINAL_DB=$< GDS_DEF=$(VIEWS_WORK)/$*.def GDS_COUNTS=$(VIEWS_WORK)/$*.counts \
+	FINAL_DB=$(BUILD_DIR)/$*.odb GDS_DEF=$(VIEWS_WORK)/$*.def GDS_COUNTS=$(VIEWS_WORK)/$*.counts \
 	    $(OPENROAD) flow/gds.tcl 2>&1 | tee $(VIEWS_WORK)/logs/gds_def_$*.log
 	$(PYTHON_EXE) flow/gds.py --def $(VIEWS_WORK)/$*.def --top $(DESIGN) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -47,13 +52,21 @@ gds-revb: $(BUILD_DIR)/eco_skip.gds
 # VIEWS
 # The timing models are written from the functional constraints without set_driving_cell, because
 # write_timing_model counts the input driver into every arc, and the top adds its own.
-$(VIEWS_WORK)/func_model.sdc: flow/constraints/func.sdc flow/constraints/interfaces.sdc
+# write_timing_model also writes arcs only for clocks defined on ports, and clk_cfg is generated at the
+# divider gate's output, so the model constraints define clk_cfg on the clk_core port instead (-add). Its first
+# edge is clk_core's rising edge, so every AXI4-Lite arc keeps its value, now related to clk_core.
+CFG_CLOCK_PIN = [get_pins u_cfg_clock_gate.u_cell/GCLK]
+
+$(VIEWS_WORK)/func_model.sdc: flow/constraints/func.sdc flow/constraints/interfaces.sdc flow/views.mk
 	@mkdir -p $(dir $@)
 	grep -q '^source .*interfaces\.sdc' flow/constraints/func.sdc
 	grep -q '^set_driving_cell' flow/constraints/interfaces.sdc
-	sed -e '/^source .*interfaces\.sdc/{r flow/constraints/interfaces.sdc' -e 'd}' flow/constraints/func.sdc \
-	    | grep -v '^set_driving_cell' > $@
-	! grep -q 'set_driving_cell\|interfaces\.sdc' $@
+	grep -qF '$(CFG_CLOCK_PIN)' flow/constraints/func.sdc
+	sed -e '/^source .*interfaces\.sdc/{r flow/constraints/interfaces.sdc' -e 'd}' \
+	    -e 's/^\( *\)\[get_pins u_cfg_clock_gate\.u_cell\/GCLK\]/\1-add -master_clock clk_core [get_ports clk_core]/' \
+	    flow/constraints/func.sdc | grep -v '^set_driving_cell' > $@
+	! grep -q 'set_driving_cell\|interfaces\.sdc\|u_cfg_clock_gate' $@
+	grep -q 'master_clock clk_core \[get_ports clk_core\]' $@
 
 VIEWS_ENV = VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc
 
@@ -71,10 +84,71 @@ $(VIEWS)/%.sdc: flow/constraints/%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-VIEW_FILES = $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN).lef \
+$(VIEWS)/$(DESIGN).gds: $(VIEWS_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN).lef \
     $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
     $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/interfaces.sdc
 
+# make hands no -o down to a recursive make. In a build folder without the flow's stamps, list the databases
+# and GDS files in OLD_FILES as well, or the inner make starts the flow again from synthesis.
+OLD_FILES ?=
+KEEP_OLD = $(addprefix -o ,$(OLD_FILES))
+
 # Four sessions at a time, one thread each.
 views:
-	$(MAKE) -j 4 $(VIEW_FILES)
+	$(MAKE) -j 4 $(KEEP_OLD) $(VIEW_FILES)
+
+# Revision B's views come from the respin's database and GDS, each in a folder of its own.
+REVB_VIEWS = FINAL_DB=$(BUILD_DIR)/eco_skip.odb VIEWS_GDS=$(BUILD_DIR)/eco_skip.gds \
+    VIEWS=$(BUILD_DIR)/views_revb VIEWS_WORK=$(BUILD_DIR)/views_revb_work
+
+views-revb:
+	$(MAKE) $(REVB_VIEWS) views
+
+# READ-BACK CHECK
+# Every view is read once more by a second tool: Liberty, SPEF and SDC in OpenSTA, the netlists in Yosys, the
+# LEF in OpenROAD and the GDS in KLayout. The models are written in functional mode, where scan_en is held at
+# 0, so that port has no arc. Neither have the inputs that the slave never reads (protection, byte strobes and
+# the two low address bits) nor bit 0 of each response, which is tied low.
+UNTIMED_PORTS = scan_en $(foreach bit,0 1 2,s_axi_awprot[$(bit)] s_axi_arprot[$(bit)]) \
+    $(foreach bit,0 1 2 3,s_axi_wstrb[$(bit)]) $(foreach bit,0 1,s_axi_awaddr[$(bit)] s_axi_araddr[$(bit)]) \
+    s_axi_bresp[0] s_axi_rresp[0]
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --platform $(PLATFORM_DIR) --design $(DESIGN) \
+    --corners "$(CORNERS)" --vts "$(sort $(ASAP7_USE_VT) $(CLOCK_VT))" --srams "$(SRAM_MASTERS)" \
+    --untimed-ports "$(UNTIMED_PORTS)" --jobs 4
+
+check-views:
+	@mkdir -p $(VIEWS_WORK)/logs
+	$(CHECK_VIEWS) --views $(VIEWS) --database $(FINAL_DB) --work $(VIEWS_WORK)/check \
+	    2>&1 | tee $(VIEWS_WORK)/logs/check_views.log
+
+check-views-revb:
+	$(MAKE) $(REVB_VIEWS) check-views
+
+# Each bad case is a copy of the good views with faults made by its own script. It must fail on exactly the
+# items that it lists, each of which passes on the good views.
+VIEWS_BAD_CASES = $(wildcard tests/cases/views_bad*)
+
+check-views-bad:
+	@test -n "$(VIEWS_BAD_CASES)"
+	@mkdir -p $(VIEWS_WORK)/logs
+	@$(CHECK_VIEWS) --views $(VIEWS) --database $(FINAL_DB) --work $(VIEWS_WORK)/check \
+	    > $(VIEWS_WORK)/logs/check_views.log 2>&1; \
+	grep -q "^CHECK VIEWS" $(VIEWS_WORK)/logs/check_views.log || { echo "check-views-bad: no check of the good views"; exit 1; }
+	@for case in $(VIEWS_BAD_CASES); do \
+	    name=$$(basename $$case); \
+	    folder=$(VIEWS_WORK)/$$name; \
+	    rm -rf $$folder; \
+	    $(PYTHON_EXE) $$case/generate.py $(VIEWS) $$folder/views || exit 1; \
+	    $(CHECK_VIEWS) --views $$folder/views --database $(FINAL_DB) --work $$folder/check \
+	        > $$folder/check.log 2>&1 && { echo "$$name: the check passed a bad case"; exit 1; }; \
+	    grep -q "^CHECK VIEWS FAIL" $$folder/check.log || { echo "$$name: the check did not finish"; exit 1; }; \
+	    grep "^FAIL" $$folder/check.log; \
+	    diff <(comm -13 <(sed -n 's/^FAIL \(.*\)/\1/p' $(VIEWS_WORK)/logs/check_views.log | sed 's/ (.*)$$//' | sort) \
+	                    <(sed -n 's/^FAIL \(.*\)/\1/p' $$folder/check.log | sed 's/ (.*)$$//' | sort)) \
+	        <(sort $$case/expected.txt) || { echo "$$name: failed on other items than expected"; exit 1; }; \
+	    echo "$$name: failed as expected"; \
+	done

@@ -26,9 +26,19 @@ if {[setting VIEWS_STEP] eq "netlist"} {
         }
     }
     write_verilog -remove_cells $physical $directory/$design.v
-    write_verilog -include_pwr_gnd $directory/${design}_pg.v
 
     write_abstract_lef -bloat_occupied_layers $directory/$design.lef
+
+    # The power grid leaves the block without supply terminals, and the writer then declares VDD and VSS as
+    # wires. The supply netlist needs them as ports, so this session adds the terminals, after the abstract and
+    # without saving the database.
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} || [llength [$net getBTerms]] > 0} continue
+        set term [odb::dbBTerm_create $net [$net getName]]
+        $term setSigType [$net getSigType]
+        $term setIoType INOUT
+    }
+    write_verilog -include_pwr_gnd $directory/${design}_pg.v
     exit
 }
 
@@ -60,6 +70,15 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 # Nothing is written from the database after extraction, which drops the router's patches. The kit's rules
 # hold one model, so the three SPEF files carry the same RC.
+
+# The cut layers take the flow's via resistances, as in the flow's own extraction. The kit's technology LEF has
+# none, so a database that was written without the platform's RC settings would extract every via as a short.
+foreach {layer ohms} [setting EXTRACT_CUT_RESISTANCE] {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    if {$cut eq "NULL"} { error "views: no cut layer $layer in the technology" }
+    $cut setResistance $ohms
+}
+
 set rules $platform/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules

@@ -6,6 +6,7 @@ Usage: own_checks.py OUTPUT_DIR KEY:TARGET...
 Each target runs under make with its log in OUTPUT_DIR/KEY.log. A failed target whose key stands in
 signoff/pending (a key without a colon) is open, any other failure fails the run.
 """
+import os
 import pathlib
 import subprocess
 import sys
@@ -25,6 +26,8 @@ def main():
     output = pathlib.Path(sys.argv[1])
     output.mkdir(parents=True, exist_ok=True)
     pending = pending_keys("signoff/pending")
+    # Files that make must not remake, as its -o option, which a recursive make does not hand down.
+    keep_old = [flag for name in os.environ.get("OLD_FILES", "").split() for flag in ("-o", name)]
     verdicts = []
     for entry in sys.argv[2:]:
         key, _, target = entry.partition(":")
@@ -32,7 +35,7 @@ def main():
             sys.exit(f"own_checks: bad entry {entry}")
         log = output / f"{key}.log"
         with log.open("w") as handle:
-            result = subprocess.run(["make", "--no-print-directory", target], stdout=handle,
+            result = subprocess.run(["make", "--no-print-directory", *keep_old, target], stdout=handle,
                                     stderr=subprocess.STDOUT)
         if result.returncode == 0:
             verdict = "PASS"
