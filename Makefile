@@ -237,6 +237,7 @@ signoff-flag: $(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/s
 	@status=0; \
 	signoff run signoff/$(DESIGN)_flag.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_flag $(SIGNOFF_ARGS) \
 	    > $(LOGS)/signoff_flag.log 2>&1 || status=1; \
+	$(MAKE) $(KEEP_OLD) check-clone-equiv CLONE_REVISION=flag CLONE_DB=eco_flag || status=1; \
 	$(MAKE) $(KEEP_OLD) check-xor REVB=$(BUILD_DIR)/eco_flag.gds XOR_LOG=$(LOGS)/check_xor_flag.log || status=1; \
 	cat $(LOGS)/signoff_flag.log; \
 	exit $$status
@@ -260,12 +261,47 @@ signoff-revb: $(BUILD_DIR)/eco_skip.odb $(BUILD_DIR)/eco_skip.gds $(BUILD_DIR)/s
 	    || status=1; \
 	$(REVB_CHECKS_ENV) OLD_FILES="$(OLD_FILES)" python3 scripts/own_checks.py $(BUILD_DIR)/own_checks_revb $(OWN_CHECKS) || status=1; \
 	wait $$command || status=1; \
+	$(MAKE) $(KEEP_OLD) check-clone-equiv CLONE_REVISION=revb CLONE_DB=eco_skip || status=1; \
 	$(MAKE) $(KEEP_OLD) check-xor XOR_LOG=$(LOGS)/check_xor_revb.log || status=1; \
 	$(MAKE) $(KEEP_OLD) check-xor-bad || status=1; \
 	cat $(LOGS)/signoff_revb.log; \
 	exit $$status
 
-.PHONY: signoff-reva signoff-flag signoff-revb
+.PHONY: signoff-reva signoff-flag signoff-revb check-clone-equiv check-clone-equiv-bad
+
+# CLONE EQUIVALENCE
+# Stands in for the sign-off command's equivalence of a respin configuration where it leaves registers unproved
+# because the two netlists read different ones of equal register copies (signoff/pending). It proves each
+# register that the command's points.txt lists, on the configuration's final netlist.
+CLONE_REVISION ?= revb
+CLONE_DB ?= eco_skip
+CLONE_LIBERTY = $(foreach vt,$(sort $(ASAP7_USE_VT) $(CLOCK_VT)),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+    AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+
+$(BUILD_DIR)/netlists/eco_flag/$(DESIGN).v $(BUILD_DIR)/netlists/eco_skip/$(DESIGN).v: \
+    $(BUILD_DIR)/netlists/%/$(DESIGN).v: $(BUILD_DIR)/%.odb flow/views.tcl
+	@mkdir -p $(@D)
+	VIEWS_DB=$< VIEWS_DIR=$(@D) VIEWS_SDC=none VIEWS_STEP=netlist $(OPENROAD) flow/views.tcl > $(@D)/netlist.log 2>&1
+
+check-clone-equiv: $(BUILD_DIR)/netlists/$(CLONE_DB)/$(DESIGN).v
+	@mkdir -p $(LOGS)
+	python3 scripts/clone_equiv.py --synth $(BUILD_DIR)/synth_$(CLONE_REVISION)/synth.v --final $< \
+	    --points $(SIGNOFF_OUT)/$(DESIGN)_$(CLONE_REVISION)/equiv/points.txt --liberty $(CLONE_LIBERTY) \
+	    --work $(BUILD_DIR)/clone_equiv_$(CLONE_REVISION) 2>&1 | tee $(LOGS)/check_clone_equiv_$(CLONE_REVISION).log
+
+# The bad case's final netlist changes one register's function and feeds another from a register that is no
+# copy; a third reads the other copy of a pair and must be proved.
+CLONE_CASE = tests/cases/clone_equiv_bad
+
+check-clone-equiv-bad:
+	@mkdir -p $(LOGS)
+	@python3 scripts/clone_equiv.py --synth $(CLONE_CASE)/synth.v --final $(CLONE_CASE)/final.v \
+	    --points $(CLONE_CASE)/points.txt --liberty $(CLONE_LIBERTY) --work $(LOGS)/clone_equiv_bad \
+	    > $(LOGS)/check_clone_equiv_bad.log 2>&1 && { echo "check-clone-equiv-bad: the check passed a bad case"; exit 1; }; \
+	grep -q "^PASS target_c_reg" $(LOGS)/check_clone_equiv_bad.log || { echo "check-clone-equiv-bad: no proof of target_c_reg"; exit 1; }; \
+	diff <(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(LOGS)/check_clone_equiv_bad.log) $(CLONE_CASE)/expected.txt \
+	    && echo "clone_equiv_bad: failed as expected"
 
 early: $(CHECK_DB)
 	signoff run signoff/$(DESIGN).toml --early $(CHECK_DB) --out build/signoff-early
@@ -307,6 +343,7 @@ ci-function:
 	$(MAKE) check-cells-bad
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-respin-names-bad
+	$(MAKE) check-clone-equiv-bad
 
 ci-layout:
 	$(MAKE) NUM_CORES=8 place

@@ -14,3 +14,33 @@ norris_dpda,setup_slack_ns,0.026357
 norris_dpda,synth_cells,75585
 norris_dpda,timed_endpoints,43748
 norris_dpda,wire_length_um,509272
+norris_dpda_flag,bench_capture_cycles,42571
+norris_dpda_flag,cell_area_um2,10457.6
+norris_dpda_flag,core_area_um2,44115.1
+norris_dpda_flag,die_area_um2,46000.9
+norris_dpda_flag,die_aspect,1.6
+norris_dpda_flag,excepted_endpoints,56
+norris_dpda_flag,exceptions,8
+norris_dpda_flag,hold_slack_ns,0.0007
+norris_dpda_flag,max_delays_ns,0.941176
+norris_dpda_flag,period_ns,0.941176
+norris_dpda_flag,power_mw,119.439
+norris_dpda_flag,setup_slack_ns,0.026351
+norris_dpda_flag,synth_cells,75688
+norris_dpda_flag,timed_endpoints,43750
+norris_dpda_flag,wire_length_um,510505
+norris_dpda_revb,bench_capture_cycles,42571
+norris_dpda_revb,cell_area_um2,10457.6
+norris_dpda_revb,core_area_um2,44115.1
+norris_dpda_revb,die_area_um2,46000.9
+norris_dpda_revb,die_aspect,1.6
+norris_dpda_revb,excepted_endpoints,56
+norris_dpda_revb,exceptions,8
+norris_dpda_revb,hold_slack_ns,0.000746
+norris_dpda_revb,max_delays_ns,0.941176
+norris_dpda_revb,period_ns,0.941176
+norris_dpda_revb,power_mw,119.428
+norris_dpda_revb,setup_slack_ns,0.026351
+norris_dpda_revb,synth_cells,75635
+norris_dpda_revb,timed_endpoints,43750
+norris_dpda_revb,wire_length_um,510778
