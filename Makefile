@@ -206,14 +206,15 @@ check-clock-bad: $(BUILD_DIR)/placed.odb
 # SIGN-OFF
 # Revision A, revision A with the overflow flag, and revision B each go through the sign-off command with their
 # own configuration. The project's own checks run on revision A and on revision B, whatever the command said,
-# and each own check's miss is open only under its key in signoff/pending. Two jobs: revision A's sign-off
-# runs beside the first ECO route, and the flag's beside the second. With SIGNOFF_ARGS=--record the three
-# runs write their figures to runs/signoff.csv one after the other.
+# and each own check's miss is open only under its key in signoff/pending. Three jobs: the respin's synthesis
+# runs beside revision A's flow, revision A's sign-off beside the first ECO route, and the flag's beside the
+# second, so that the second ECO route starts as soon as the first ends (peak memory about 40 GB). With
+# SIGNOFF_ARGS=--record the three runs write their figures to runs/signoff.csv one after the other.
 OWN_CHECKS = scan_shift:check-scan xprop:check-xprop cells:check-cells clock_tree:check-clock
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
 signoff:
-	$(MAKE) $(if $(findstring --record,$(SIGNOFF_ARGS)),-j 1,-j 2) --output-sync=target $(KEEP_OLD) \
+	$(MAKE) $(if $(findstring --record,$(SIGNOFF_ARGS)),-j 1,-j 3) --output-sync=target $(KEEP_OLD) \
 	    signoff-reva signoff-flag signoff-revb
 
 # The sign-off command and the own checks run side by side; the command's output follows theirs.
