@@ -25,6 +25,9 @@ parser.add_argument("--untimed-ports", default="", help="data ports that may hav
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--read-gds", help=argparse.SUPPRESS)
 arguments = parser.parse_args()
+# The tools run in the work folder, so every path given is taken from the folder of the call.
+for name in ("views", "database", "work", "platform"):
+    setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 METALS = [f"M{index}" for index in range(1, 10)]
