@@ -4,37 +4,45 @@ Norris-DPDA is a digital predistortion coefficient learner for four transmit cha
 
 ![Routed layout, run route-4](runs/routed.png)
 
-The picture is the routed design of run route-4: capture register files in the west band, the basis store row with its two channels along the south edge, the Gram store at the east edge, and the signal wires on M3 (green), M4 (orange), M5 (blue), M6 (violet) and M7 (red). Pins are on the north and west edges.
+The picture is the routed design of run route-4, which run full-2 rebuilt with the same figures: capture register files in the west band, the basis store row with its two channels along the south edge, the Gram store at the east edge, and the signal wires on M3 (green), M4 (orange), M5 (blue), M6 (violet) and M7 (red). Pins are on the north and west edges.
+
+## Release 1.0
+
+Release 1.0 is the design, flow and sign-off configurations of commit 0952ef7, as one `make signoff` from a clean clone built and judged them (run full-2, runs/release.rst). The commits after 0952ef7 up to this README's change no input of the build or of the sign-off: 7991a61 mends the path handling of `make check-views`, and the others add the records.
+
+- Revision A passed sign-off: `SIGNOFF PASS norris_dpda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the project's own checks passed.
+- Revision B, the metal-only respin, did not: `SIGNOFF OPEN norris_dpda_revb (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults`. Its GDS differs from revision A's on metal and via layers only (`make check-xor`: every layer below M1 identical, 17,844,653 shapes), and its own checks passed. The one open item is the sign-off command's equiv, which leaves 5 of 9,701 registers unproved because revision A's and the resynthesised netlist read different copies of one set of equal registers. It stands as a 'tool:' row in signoff/pending, and the project's `make check-clone-equiv` proves those five registers in its place (5 of 5). The fallback revision with the overflow flag alone ends the same way (`SIGNOFF OPEN norris_dpda_flag`, open: equiv).
+- Both revisions have their hand-off views, each read back in a second tool (`make check-views`, `make check-views-revb`: 34 of 34 items each).
+
+The open items are listed at the end of this page.
 
 ## Status
 
-Revision A is signed off. Run route-4 built the block from a clean clone of commit 2f8bfa8 with `make signoff SIGNOFF_ARGS=--record`, from synthesis to GDS: the sign-off command passed 25 checks and failed only on the rows of signoff/pending that nothing failed under any more, and the project's own scan, reset, cells and clock checks passed. Commit 047efbe emptied signoff/pending, and run route-4b ran the sign-off command again on route-4's final database, GDS and netlist with `--record`: `SIGNOFF PASS norris_dpda: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. runs/signoff.csv holds route-4b's figures.
-
-Revision B is not signed off. Run revb-2 applied both of its changes to route-4's final database with the make targets, and its GDS differs from revision A's on metal and via layers only (`make check-xor`, every layer below M1 identical). Both respin configurations pass every check of the sign-off command but equiv, which leaves five registers unproved because the revision A and the resynthesised netlists read different copies of one set of equal registers. That item stands open as a 'tool:' row in signoff/pending, with the project's `make check-clone-equiv` proving those five registers in its place, and both runs end `SIGNOFF OPEN norris_dpda_flag (not signed off): 29 passed; open: equiv` and the same for norris_dpda_revb. The section Revision B and the open items give the details.
+full-2 ran `make signoff` in a clean clone of commit 18e4ace, pulled to 0952ef7 before its first sign-off run (that commit changes only the reasons in signoff/pending), with an empty build folder: synthesis of both revisions, revision A's flow to GDS, the two ECO routes on revision A's routed database, the respin's GDS, the three sign-off configurations, the own checks on revisions A and B, `check-clone-equiv`, the XOR against revision A and its bad case, in 2 h 55 min at 8 threads, three jobs at a time. Revision A came out as route-4's to the last digit of runs/signoff.csv, so the record check passes in all three configurations. The figures below are full-2's unless a row says otherwise.
 
 ### Revision A targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Processing of a capture | at most 43,000 clk_core cycles | 42,571 (exactly 42,563 from the core's capture of the completion to the end of processing, checked in every run) | route-4b, 047efbe (bench on RTL) |
-| clk_core at SS | 941.176 ps, setup slack not negative | +26.4 ps, func, SS | route-4b, 047efbe (sign-off, extracted) |
-| Hold, every corner and mode | not negative | +0.7 ps at FF in both modes; SS and TT +15.2 and +7.2 ps | route-4b, 047efbe |
-| Setup and hold uncertainty | 3% of each period, 8 ps | as specified in the SDC; sdc, constrained and exceptions pass | route-4b, 047efbe |
-| Port budgets | streams 815 ps in, AXI 1,035 in and 940 out, irq 940 | as specified, from the mean register arrival; every port met | route-4b, 047efbe |
-| clk_core insertion and skew | at most 350 ps and 80 ps | 310.3 ps at SS; skew 48.0 ps SS, 43.1 ps FF, 42.8 ps TT over every clk_core and clk_cfg sink, extracted | route-4, 2f8bfa8 (`check-clock`) |
-| Clock-pin slew | sign-off: 60 ps at TT | 29.3 ps | route-4, 2f8bfa8 (`check-clock`); clocks check of route-4b |
-| Modes, scan, clock gating | func and shift, 16 chains, gating | both modes timed; 16 chains of 605 to 606 flops, 9 lockup latches, 32 scan port buffers, every chain shifts its pattern on the final netlist; 36 clock gates in the RTL, 358 copies in the tree | route-4, 2f8bfa8 (`check-scan`) |
-| SLVT share | at most 32% of cells | 780 of 84,778 cells (0.92%), all in the clock tree | route-4, 2f8bfa8 (`check-cells`) |
-| Outline | 45,990 to 46,010 um2, 1.6:1, long side east-west | 271.296 x 169.560 um die (46,001 um2, 1.600), 51.9% at floorplan, 56.4% routed (cells, taps and SRAMs) | route-4b, 047efbe |
-| Signal layers | M1 to M7 | no signal wire above M7; 0 global-route overflow | route-4, 2f8bfa8 |
-| Routing and DRC | no marker | 0 router markers, 0 opens, 0 shorts; DRC passes (96 of 476 windows); LVS passes | route-4b, 047efbe |
-| Static IR drop | at most 3% per rail | VDD 1.94%, VSS 1.96%; 119.4 mW in the workload | route-4b, 047efbe |
-| Spare cells | at most 3% of cell area, one within 40 um | 0.62% of cell area after routing; 33.6 um at most from any point to a spare | route-4, 2f8bfa8 (`check-cells`) |
-| Size | about 51,000 placed cells | 84,778 placed cells, 10,458 um2 after routing (see below) | route-4b, 047efbe |
+| Processing of a capture | at most 43,000 clk_core cycles | 42,571 (exactly 42,563 from the core's capture of the completion to the end of processing, checked in every run) | full-2, 0952ef7 (bench on RTL) |
+| clk_core at SS | 941.176 ps, setup slack not negative | +26.4 ps, func, SS | full-2, 0952ef7 (sign-off, extracted) |
+| Hold, every corner and mode | not negative | +0.7 ps at FF in both modes; SS and TT +15.2 and +7.2 ps | full-2, 0952ef7 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | as specified in the SDC; sdc, constrained and exceptions pass | full-2, 0952ef7 |
+| Port budgets | streams 815 ps in, AXI 1,035 in and 940 out, irq 940 | as specified, from the mean register arrival; every port met | full-2, 0952ef7 |
+| clk_core insertion and skew | at most 350 ps and 80 ps | 310.3 ps at SS; skew 48.0 ps SS, 43.1 ps FF, 42.8 ps TT over every clk_core and clk_cfg sink, extracted | full-2, 0952ef7 (`check-clock`) |
+| Clock-pin slew | sign-off: 60 ps at TT | 29.3 ps | full-2, 0952ef7 (`check-clock`); clocks check of the sign-off |
+| Modes, scan, clock gating | func and shift, 16 chains, gating | both modes timed; 16 chains of 605 to 606 flops, 9 lockup latches, 32 scan port buffers, every chain shifts its pattern on the final netlist; 36 clock gates in the RTL, 358 copies in the tree | full-2, 0952ef7 (`check-scan`, flow reports) |
+| SLVT share | at most 32% of cells | 780 of 84,778 cells (0.92%), all in the clock tree | full-2, 0952ef7 (`check-cells`) |
+| Outline | 45,990 to 46,010 um2, 1.6:1, long side east-west | 271.296 x 169.560 um die (46,001 um2, 1.600), 51.9% at floorplan, 56.4% routed (cells, taps and SRAMs) | full-2, 0952ef7 |
+| Signal layers | M1 to M7 | no signal wire above M7; 0 global-route overflow | full-2, 0952ef7 |
+| Routing and DRC | no marker | 0 router markers, 0 opens, 0 shorts; DRC passes (96 of 476 windows); LVS passes | full-2, 0952ef7 |
+| Static IR drop | at most 3% per rail | VDD 1.94%, VSS 1.96%; 119.4 mW in the workload | full-2, 0952ef7 |
+| Spare cells | at most 3% of cell area, one within 40 um | 0.62% of cell area after routing; 33.6 um at most from any point to a spare | full-2, 0952ef7 (`check-cells`) |
+| Size | about 51,000 placed cells | 84,778 placed cells, 10,458 um2 after routing (see below) | full-2, 0952ef7 |
 
 The placed cell count is 66% above the plan's estimate of 51,000. The estimate counted the datapath's arithmetic at LANES = 3 from gate equivalents, but the kit's cells are small and many: synthesis gave 75,585 cells, of them 9,654 flip-flops, with the multipliers' carry-save trees mapped to full and half adders, and the layout adds 7,949 hold buffers, 4,326 repair and port buffers, 786 clock tree cells (358 of them gate copies) and 527 spare cells, while repair removes some of synthesis's own buffers (route-4's final database). LANES = 3 is the smallest lane count that meets the cycle limit, so the design is neither cut nor padded to the estimate. The plan (Sizing) and the record "First placement" give the figures.
 
-Runs and their commits are in the runs table (runs/README.rst), with a record of each run that decided something; the record "Closure" covers route-3 to route-4b, and "Revision B" covers revb-1.
+Runs and their commits are in the runs table (runs/README.rst), with a record of each run that decided something; the record "Closure" covers route-3 to route-4b, "Revision B" covers revb-1 and revb-2, and "Release 1.0" covers full-2.
 
 ### RTL freeze
 
@@ -65,7 +73,7 @@ From a clean checkout the CI run took 33 minutes at commit 837d9e5, on a machine
 
 `make final` runs the flow from synthesis through placement, scan, clock tree, global and detailed routing, a repair stage on the routed and extracted layout (`make eco`) and fill to the final database, and every stage is redone when the content of its inputs changes. The plan's section Routing and repair describes the stages after the clock tree. `make gds` streams the layout and `make views` writes the hand-off views (GDS, netlists with and without supply pins, LEF, Liberty and SPEF for SS, TT and FF, and the SDC files); `make views-revb` writes revision B's. `make check-views` (`check-views-revb`) reads every view back in a second tool: Liberty, SPEF and SDC in OpenSTA, the netlists in Yosys, the LEF in OpenROAD and the GDS in KLayout. The integration notes (Hand-off views) describe them. Build results go to `build/`.
 
-`make signoff` rebuilds both revisions to GDS and runs three configurations of the sign-off command, each covering both modes (func and shift) at the SS, TT and FF corners: signoff/norris_dpda.toml on revision A (`signoff-reva`), signoff/norris_dpda_flag.toml on revision A with the overflow flag (`signoff-flag`) and signoff/norris_dpda_revb.toml on revision B (`signoff-revb`). It runs two jobs at a time, so that revision A's sign-off runs beside the first ECO route, and the respin targets add the XOR against revision A and `check-clone-equiv`. The project's own checks run on revision A and on revision B for what the command does not judge:
+`make signoff` rebuilds both revisions to GDS and runs three configurations of the sign-off command, each covering both modes (func and shift) at the SS, TT and FF corners: signoff/norris_dpda.toml on revision A (`signoff-reva`), signoff/norris_dpda_flag.toml on revision A with the overflow flag (`signoff-flag`) and signoff/norris_dpda_revb.toml on revision B (`signoff-revb`). It runs three jobs at a time, so that the respin's synthesis runs beside revision A's flow and each ECO route beside a sign-off run (2 h 55 min and 34.6 GB at most from a clean checkout at 8 threads, run full-2), and the respin targets add the XOR against revision A and `check-clone-equiv`. The project's own checks run on revision A and on revision B for what the command does not judge:
 
 | Check | Target | Key in signoff/pending | Bad case that must fail |
 |---|---|---|---|
@@ -84,27 +92,26 @@ Yosys numbers the few registers that it creates itself, and the numbers move wit
 
 | Target | Limit | Flag (change 2) | B (both changes) | Run |
 |---|---|---|---|---|
-| Cells added, moved | 0 | 0; frozen passes 5 of 5 | 0; frozen passes 5 of 5 | revb-2 |
-| Spare cells used | change 2 about 12 gates and a flop, change 1 under 30 gates | 17 gates, 1 flop | 15 gates more | revb-2 |
-| Layers below M1 | unchanged | identical, 17,844,653 shapes | identical | revb-2 (`check-xor`) |
-| Routing | no marker | 0 router markers, 0 antenna nets; routing, drc and lvs pass | the same | revb-2 |
-| Setup, hold | not negative | +26.4 ps SS, +0.7 ps FF (revision A's paths) | +26.4 ps, +0.7 ps | revb-2, sign-off |
-| Slew, capacitance | sign-off limits | electrical passes | electrical passes | revb-2 |
-| Equivalence to the patched RTL | proved | rtl passes; equiv 5 of 9,701 registers unproved (tool), all 5 proved by `check-clone-equiv` | the same | revb-2 |
-| Own checks | pass | | scan, xprop, cells (30 spare gates in use), clock tree: insertion 311.0 ps, skew 48.3 ps | revb-2 |
-| Views | read back | | `check-views` 34 of 34 on both revisions | revb-2 |
-| Sign-off | SIGNOFF PASS | OPEN on equiv | OPEN on equiv | revb-2 |
+| Cells added, moved | 0 | 0; frozen passes 5 of 5 | 0; frozen passes 5 of 5 | full-2 |
+| Spare cells used | change 2 about 12 gates and a flop, change 1 under 30 gates | 17 gates, 1 flop | 15 gates more | full-2 (ECO reports) |
+| Layers below M1 | unchanged | identical, 17,844,653 shapes | identical | full-2 (`check-xor`) |
+| Routing | no marker | 0 router markers, 0 antenna nets; routing, drc and lvs pass | the same | full-2 |
+| Setup, hold | not negative | +26.4 ps SS, +0.7 ps FF (revision A's paths) | +26.4 ps, +0.7 ps | full-2, sign-off |
+| Slew, capacitance | sign-off limits | electrical passes | electrical passes | full-2 |
+| Equivalence to the patched RTL | proved | rtl passes; equiv 5 of 9,701 registers unproved (tool), all 5 proved by `check-clone-equiv` | the same | full-2 |
+| Own checks | pass | | scan, xprop, cells (32 spare cells in use), clock tree: insertion 311.0 ps, skew 48.3 ps | full-2 |
+| Views | read back | | `check-views` 34 of 34 on both revisions | full-2's build, checked at 7991a61 |
+| Sign-off | SIGNOFF PASS | OPEN on equiv | OPEN on equiv | full-2 |
 
-The figures are the sign-off command's and the respin reports' of run revb-2 (the record Revision B). runs/signoff.csv holds the flag's and revision B's figures from that run as well.
+The figures are the sign-off command's and the respin reports' of run full-2 (the record Release 1.0), which equal revb-2's (the record Revision B). runs/signoff.csv holds the flag's and revision B's figures as revb-2 recorded them; full-2 ran without --record, and its record check passed against them.
 
 ## Open items
 
-- Revision B is not signed off: the command's equiv leaves 5 of 9,701 registers unproved in both respin configurations (signoff/pending, a 'tool:' row each), and `check-clone-equiv` stands in for them. It proves only the registers that the command lists, and rests on the command's proof of every other register, the copies among them. A synthesis that picks the same copies as revision A's, or a check that proves equal registers by induction, would close it.
-- No single `make signoff` from a clean checkout has yet built both revisions. Revision A's figures come from route-4 (a clean clone of 2f8bfa8; the flow of revision A has not changed since), and revision B's from revb-2, which ran the respin targets on route-4's final database in a build folder of its own. Release 1.0 is not marked.
+- Revision B is not signed off: the command's equiv leaves 5 of 9,701 registers unproved in both respin configurations (signoff/pending, a 'tool:' row each), and `check-clone-equiv` stands in for them. Tried again with sign-off version 1.6d (equiv-probe and full-2): the same five. The stand-in proves only the registers that the command lists, and rests on the command's proof of every other register, the copies among them. The copies have no reset, so it also takes them as equal from the first clock edge on: each loads the same D net every cycle, so any two copies agree after one edge, but not before it. A synthesis that picks the same copies as revision A's, or a check that proves equal registers by induction, would close it.
+- `make views` and `make check-views` are not part of `make signoff`; in full-2 they ran after it in the same clone, and the read-back check at commit 7991a61, whose fix it needed.
 - The respin scripts write their database before their timing report, so an error in the report makes make delete the routed database (.DELETE_ON_ERROR) and the next run routes again.
 - The timing models relate the AXI4-Lite, irq and rst_cfg_n arcs to clk_core, since the model writer takes only clocks on ports; a chip-level run on the models needs a multicycle of 2 on those ports (integration notes, Hand-off views).
-- Hold at FF has 0.7 ps to spare (route-4b). The repair stage repairs with a 5 ps margin and then routes every net again, which takes a few ps back.
-- Mutants: the bar is met, with survivors 15, 18 and 22 of the full draw and 94 and 104 of the control draw (route-4b). None of them shows at the ports, and the bench may not reach inside the design. Mutant 1's proof can end near the command's fixed 20 CPU seconds, which `patience` does not scale.
+- Hold at FF has 0.7 ps to spare (full-2, as route-4b). The repair stage repairs with a 5 ps margin and then routes every net again, which takes a few ps back.
+- Mutants: the bar is met, with survivors 15, 18 and 22 of the full draw and 94 and 104 of the control draw (route-4b and full-2). Both respin configurations caught 86.7% of the full draw (26 of 30), against 90% on revision A and a bar of 85%. None of them shows at the ports, and the bench may not reach inside the design. Mutant 1's proof can end near the command's fixed 20 CPU seconds, which `patience` does not scale.
 - The trunk is routed on M4 and M5, where the router puts it, while M6 and M7 carry 12% and 2% of their capacity; OpenROAD offers no layer range for single nets. Its estimate in the tree stage assumes M6 and M7.
-- Lock reads not applicable when the sign-off runs in a clone outside the project's checkout (route-4, route-4b); CI compares it.
 - The rtl check's comparison of RTL and final netlist rests on 20,000 random cycles for 16 of 31,221 compare points (lane multiplier rows), not on a proof; for revision A equiv passes in full.
