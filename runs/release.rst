@@ -68,6 +68,11 @@ Hand-off views
 
 After the make, ``make views`` and ``make views-revb`` wrote the remaining views in the same clone (netlists, LEF, GDS copy and SDC files; the Liberty and SPEF files come from the sign-off targets). ``make check-views`` failed on all 34 items in the clone: the check runs its tools in its work folder, and the clean checkout's build folder is a relative path, which revb-2's absolute build folder had hidden. Commit 7991a61 takes the paths from the folder of the call, and from that commit's checkout on the same build folder ``make check-views`` passed 34 of 34 items on revision A's views, and 34 of 34 on revision B's (``make check-views-revb``), and ``make check-views-bad`` failed on exactly its seven faults.
 
+Release bars
+~~~~~~~~~~~~
+
+After the make, ``signoff run signoff/norris_dpda.toml --release`` ran in the same clone on full-2's build of revision A, with an output folder of its own (22 minutes): ``SIGNOFF PASS norris_dpda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the same figures. The respin configurations were not run with ``--release``, since their equiv item is open.
+
 Not run
 ~~~~~~~
 

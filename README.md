@@ -10,7 +10,7 @@ The picture is the routed design of run route-4, which run full-2 rebuilt with t
 
 Release 1.0 is the design, flow and sign-off configurations of commit 0952ef7, as one `make signoff` from a clean clone built and judged them (run full-2, runs/release.rst). The commits after 0952ef7 up to this README's change no input of the build or of the sign-off: 7991a61 mends the path handling of `make check-views`, and the others add the records.
 
-- Revision A passed sign-off: `SIGNOFF PASS norris_dpda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the project's own checks passed.
+- Revision A passed sign-off: `SIGNOFF PASS norris_dpda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the project's own checks passed. The sign-off command with `--release`, which allows nothing open, passed on full-2's build of revision A as well.
 - Revision B, the metal-only respin, did not: `SIGNOFF OPEN norris_dpda_revb (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults`. Its GDS differs from revision A's on metal and via layers only (`make check-xor`: every layer below M1 identical, 17,844,653 shapes), and its own checks passed. The one open item is the sign-off command's equiv, which leaves 5 of 9,701 registers unproved because revision A's and the resynthesised netlist read different copies of one set of equal registers. It stands as a 'tool:' row in signoff/pending, and the project's `make check-clone-equiv` proves those five registers in its place (5 of 5). The fallback revision with the overflow flag alone ends the same way (`SIGNOFF OPEN norris_dpda_flag`, open: equiv).
 - Both revisions have their hand-off views, each read back in a second tool (`make check-views`, `make check-views-revb`: 34 of 34 items each).
 
@@ -67,7 +67,7 @@ The test command is
 
 which installs what it needs and runs `make ci`. That runs two sequences side by side. One is the function checks: the bench, coverage and mutants on the RTL through `signoff run signoff/norris_dpda.toml --only lock,design,bench,coverage,mutants` (4 jobs), the four-state reset check, and the bad cases of it, of the cells check, of the floorplan check, of the respin's register renaming and of check-clone-equiv, which must fail. The other is the flow to placement at 8 threads (synthesis, floorplan, global placement, spare cells, scan stitch and detailed placement), the floorplan check and `signoff run --early` on the placed database.
 
-From a clean checkout the CI run took 33 minutes at commit 837d9e5, on a machine shared with two sign-off runs, 32 minutes at commit 047efbe, shared with one, and 27.5 minutes at commit bd5fcce, shared with a detailed route. One after the other it had taken 43 minutes (commit d0ec0ad, shared) and 31 minutes (commit afead2e, alone). The aim is 20 minutes. The mutants take about 10 minutes of the function checks, and most of the flow's time is timing-driven global placement.
+From a clean checkout the CI run took 20 minutes at commit d835b92, beside a sign-off run, and 20 minutes at commit 18e4ace, beside the flow of full-2 at a lower priority, 33 minutes at commit 837d9e5, on a machine shared with two sign-off runs, 32 minutes at commit 047efbe, shared with one, and 27.5 minutes at commit bd5fcce, shared with a detailed route. One after the other it had taken 43 minutes (commit d0ec0ad, shared) and 31 minutes (commit afead2e, alone). The aim is 20 minutes. The mutants take about 10 minutes of the function checks, and most of the flow's time is timing-driven global placement.
 
 ## Flow and sign-off
 
