@@ -112,6 +112,6 @@ The figures are the sign-off command's and the respin reports' of run full-2 (th
 - The respin scripts write their database before their timing report, so an error in the report makes make delete the routed database (.DELETE_ON_ERROR) and the next run routes again.
 - The timing models relate the AXI4-Lite, irq and rst_cfg_n arcs to clk_core, since the model writer takes only clocks on ports; a chip-level run on the models needs a multicycle of 2 on those ports (integration notes, Hand-off views).
 - Hold at FF has 0.7 ps to spare (full-2, as route-4b). The repair stage repairs with a 5 ps margin and then routes every net again, which takes a few ps back.
-- Mutants: the bar is met, with survivors 15, 18 and 22 of the full draw and 94 and 104 of the control draw (route-4b and full-2). Both respin configurations caught 86.7% of the full draw (26 of 30), against 90% on revision A and a bar of 85%. None of them shows at the ports, and the bench may not reach inside the design. Mutant 1's proof can end near the command's fixed 20 CPU seconds, which `patience` does not scale.
+- Mutants: the bar is met, with survivors 15, 18 and 22 of the full draw and 94 and 104 of the control draw on revision A (route-4b and full-2). None of them shows at the ports, and the bench may not reach inside the design. Mutant 1's proof can end near the command's fixed 20 CPU seconds, which `patience` does not scale: in full-2 it was proved equivalent on revision A but survived in both respin configurations, whose runs caught 26 of 30 of the full draw (86.7%, against the bar of 85%; their survivors 1, 15, 18 and 23, with 94 and 104 of the control draw).
 - The trunk is routed on M4 and M5, where the router puts it, while M6 and M7 carry 12% and 2% of their capacity; OpenROAD offers no layer range for single nets. Its estimate in the tree stage assumes M6 and M7.
 - The rtl check's comparison of RTL and final netlist rests on 20,000 random cycles for 16 of 31,221 compare points (lane multiplier rows), not on a proof; for revision A equiv passes in full.
