@@ -208,25 +208,28 @@ check-clock-bad: $(BUILD_DIR)/placed.odb
 # own configuration. The project's own checks run on revision A and on revision B, whatever the command said,
 # and each own check's miss is open only under its key in signoff/pending. Three jobs: the respin's synthesis
 # runs beside revision A's flow, revision A's sign-off beside the first ECO route, and the flag's beside the
-# second, so that the second ECO route starts as soon as the first ends (peak memory about 40 GB). With
-# SIGNOFF_ARGS=--record the three runs write their figures to runs/signoff.csv one after the other.
+# second, so that the second ECO route starts as soon as the first ends (peak memory about 40 GB). Each
+# revision's hand-off views are written beside its sign-off run and read back in a second tool. With
+# SIGNOFF_ARGS=--record the three runs write their figures to runs/signoff.csv, so each then holds a lock for its
+# whole run and they run one after the other, while the builds go on beside them.
 OWN_CHECKS = scan_shift:check-scan xprop:check-xprop cells:check-cells clock_tree:check-clock
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
+SIGNOFF_RUN = $(if $(findstring --record,$(SIGNOFF_ARGS)),flock $(BUILD_DIR)/record.lock) signoff run
 
 signoff:
-	$(MAKE) $(if $(findstring --record,$(SIGNOFF_ARGS)),-j 1,-j 3) --output-sync=target $(KEEP_OLD) \
-	    signoff-reva signoff-flag signoff-revb
+	$(MAKE) -j 3 --output-sync=target $(KEEP_OLD) signoff-reva signoff-flag signoff-revb
 
 # The sign-off command and the own checks run side by side; the command's output follows theirs.
 signoff-reva: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_ARGS) \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_ARGS) \
 	    > $(LOGS)/signoff.log 2>&1 & command=$$!; \
-	$(MAKE) -j 3 $(KEEP_OLD) $(foreach corner,SS TT FF,$(BUILD_DIR)/views/$(DESIGN)_$(corner).spef) || status=1; \
+	$(MAKE) $(KEEP_OLD) views VIEWS_JOBS=3 || status=1; \
 	CLOCK_CHECK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_SLOW=$(BUILD_DIR)/views/$(DESIGN)_SS.spef \
 	    CLOCK_SPEF_FAST=$(BUILD_DIR)/views/$(DESIGN)_FF.spef CLOCK_SPEF_TYPICAL=$(BUILD_DIR)/views/$(DESIGN)_TT.spef \
 	    OLD_FILES="$(OLD_FILES)" python3 scripts/own_checks.py $(BUILD_DIR)/own_checks $(OWN_CHECKS) || status=1; \
+	$(MAKE) $(KEEP_OLD) check-views || status=1; \
 	wait $$command || status=1; \
 	cat $(LOGS)/signoff.log; \
 	exit $$status
@@ -236,9 +239,8 @@ signoff-flag: $(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/s
     $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run signoff/$(DESIGN)_flag.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_flag $(SIGNOFF_ARGS) \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_flag.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_flag $(SIGNOFF_ARGS) \
 	    > $(LOGS)/signoff_flag.log 2>&1 || status=1; \
-	$(MAKE) $(KEEP_OLD) check-clone-equiv CLONE_REVISION=flag CLONE_DB=eco_flag || status=1; \
 	$(MAKE) $(KEEP_OLD) check-xor REVB=$(BUILD_DIR)/eco_flag.gds XOR_LOG=$(LOGS)/check_xor_flag.log || status=1; \
 	cat $(LOGS)/signoff_flag.log; \
 	exit $$status
@@ -256,53 +258,18 @@ signoff-revb: $(BUILD_DIR)/eco_skip.odb $(BUILD_DIR)/eco_skip.gds $(BUILD_DIR)/s
     $(BUILD_DIR)/rtl_revb/design.json $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOGS)/revb
 	@status=0; \
-	signoff run signoff/$(DESIGN)_revb.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_revb $(SIGNOFF_ARGS) \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_revb.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_revb $(SIGNOFF_ARGS) \
 	    > $(LOGS)/signoff_revb.log 2>&1 & command=$$!; \
-	$(MAKE) -j 3 $(KEEP_OLD) $(REVB_VIEWS) $(foreach corner,SS TT FF,$(REVB_VIEW_DIR)/$(DESIGN)_$(corner).spef) \
-	    || status=1; \
+	$(MAKE) $(KEEP_OLD) views-revb VIEWS_JOBS=3 || status=1; \
 	$(REVB_CHECKS_ENV) OLD_FILES="$(OLD_FILES)" python3 scripts/own_checks.py $(BUILD_DIR)/own_checks_revb $(OWN_CHECKS) || status=1; \
+	$(MAKE) $(KEEP_OLD) check-views-revb || status=1; \
 	wait $$command || status=1; \
-	$(MAKE) $(KEEP_OLD) check-clone-equiv CLONE_REVISION=revb CLONE_DB=eco_skip || status=1; \
 	$(MAKE) $(KEEP_OLD) check-xor XOR_LOG=$(LOGS)/check_xor_revb.log || status=1; \
 	$(MAKE) $(KEEP_OLD) check-xor-bad || status=1; \
 	cat $(LOGS)/signoff_revb.log; \
 	exit $$status
 
-.PHONY: signoff-reva signoff-flag signoff-revb check-clone-equiv check-clone-equiv-bad
-
-# CLONE EQUIVALENCE
-# Stands in for the sign-off command's equivalence of a respin configuration where it leaves registers unproved
-# because the two netlists read different ones of equal register copies (signoff/pending). It proves each
-# register that the command's points.txt lists, on the configuration's final netlist.
-CLONE_REVISION ?= revb
-CLONE_DB ?= eco_skip
-CLONE_LIBERTY = $(foreach vt,$(sort $(ASAP7_USE_VT) $(CLOCK_VT)),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
-    AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-    SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
-
-$(BUILD_DIR)/netlists/eco_flag/$(DESIGN).v $(BUILD_DIR)/netlists/eco_skip/$(DESIGN).v: \
-    $(BUILD_DIR)/netlists/%/$(DESIGN).v: $(BUILD_DIR)/%.odb flow/views.tcl
-	@mkdir -p $(@D)
-	VIEWS_DB=$< VIEWS_DIR=$(@D) VIEWS_SDC=none VIEWS_STEP=netlist $(OPENROAD) flow/views.tcl > $(@D)/netlist.log 2>&1
-
-check-clone-equiv: $(BUILD_DIR)/netlists/$(CLONE_DB)/$(DESIGN).v
-	@mkdir -p $(LOGS)
-	python3 scripts/clone_equiv.py --synth $(BUILD_DIR)/synth_$(CLONE_REVISION)/synth.v --final $< \
-	    --points $(SIGNOFF_OUT)/$(DESIGN)_$(CLONE_REVISION)/equiv/points.txt --liberty $(CLONE_LIBERTY) \
-	    --work $(BUILD_DIR)/clone_equiv_$(CLONE_REVISION) 2>&1 | tee $(LOGS)/check_clone_equiv_$(CLONE_REVISION).log
-
-# The bad case's final netlist changes one register's function and feeds another from a register that is no
-# copy; a third reads the other copy of a pair and must be proved.
-CLONE_CASE = tests/cases/clone_equiv_bad
-
-check-clone-equiv-bad:
-	@mkdir -p $(LOGS)
-	@python3 scripts/clone_equiv.py --synth $(CLONE_CASE)/synth.v --final $(CLONE_CASE)/final.v \
-	    --points $(CLONE_CASE)/points.txt --liberty $(CLONE_LIBERTY) --work $(LOGS)/clone_equiv_bad \
-	    > $(LOGS)/check_clone_equiv_bad.log 2>&1 && { echo "check-clone-equiv-bad: the check passed a bad case"; exit 1; }; \
-	grep -q "^PASS target_c_reg" $(LOGS)/check_clone_equiv_bad.log || { echo "check-clone-equiv-bad: no proof of target_c_reg"; exit 1; }; \
-	diff <(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(LOGS)/check_clone_equiv_bad.log) $(CLONE_CASE)/expected.txt \
-	    && echo "clone_equiv_bad: failed as expected"
+.PHONY: signoff-reva signoff-flag signoff-revb
 
 early: $(CHECK_DB)
 	signoff run signoff/$(DESIGN).toml --early $(CHECK_DB) --out build/signoff-early
@@ -344,7 +311,6 @@ ci-function:
 	$(MAKE) check-cells-bad
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-respin-names-bad
-	$(MAKE) check-clone-equiv-bad
 
 ci-layout:
 	$(MAKE) NUM_CORES=8 place
@@ -356,9 +322,10 @@ include flow/checks.mk
 # REVISION B
 # The respin's RTL is revision A's with the patches in eco/ applied to a copy under the build folder: the
 # overflow flag alone (flag), then the skip of the capture's ends on top of it (revb). Each copy is
-# synthesized with the same script as revision A.
-ECO_PATCHES_flag = eco/flag.patch
-ECO_PATCHES_revb = eco/flag.patch eco/skip.patch
+# synthesized with the same script as revision A. Both first take eco/copies.patch, so that the basis store's
+# write stage reads the merge copies that revision A's netlist reads for merge_term[3].
+ECO_PATCHES_flag = eco/copies.patch eco/flag.patch
+ECO_PATCHES_revb = eco/copies.patch eco/flag.patch eco/skip.patch
 
 # Each copy's bench runs revision A's tests and the overflow test with its own revision's outcomes.
 BENCH_REVISION_flag = flag

@@ -180,6 +180,19 @@ proc route_touched {name} {
     set ::antenna_nets [check_antennas -report_file $::build/reports/${name}_antennas.rpt]
 }
 
+# DATABASE
+# The routed database is written under a name that make does not own, and takes the stage's name only after the
+# report, which extracts on the written database and so must follow it. An error in the report then leaves the
+# routed database in place (build/norris_dpda/eco_flag.routed.odb, say) instead of make deleting it as a stage
+# that failed (.DELETE_ON_ERROR), and the stage is redone from its start on the next call.
+proc write_routed {name} {
+    write_db $::build/$name.routed.odb
+}
+
+proc publish_routed {name} {
+    file rename -force $::build/$name.routed.odb $::build/$name.odb
+}
+
 # REPORT
 proc write_report {name} {
     set report [open $::build/reports/$name.rpt w]

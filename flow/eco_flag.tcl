@@ -161,5 +161,6 @@ lappend rewired [list s_axi_rdata_reg SDFHx1 [$read_register getName] {D read_da
 
 # ROUTING
 route_touched eco_flag
-write_stage eco_flag
+write_routed eco_flag
 write_report eco_flag
+publish_routed eco_flag

@@ -92,5 +92,6 @@ foreach load $lane_loads {
 
 # ROUTING
 route_touched eco_skip
-write_stage eco_skip
+write_routed eco_skip
 write_report eco_skip
+publish_routed eco_skip

@@ -97,16 +97,18 @@ VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v
 OLD_FILES ?=
 KEEP_OLD = $(addprefix -o ,$(OLD_FILES))
 
-# Four sessions at a time, one thread each.
+# Four sessions at a time, one thread each; make signoff takes three, beside a sign-off run and an ECO route.
+VIEWS_JOBS ?= 4
+
 views:
-	$(MAKE) -j 4 $(KEEP_OLD) $(VIEW_FILES)
+	$(MAKE) -j $(VIEWS_JOBS) $(KEEP_OLD) $(VIEW_FILES)
 
 # Revision B's views come from the respin's database and GDS, each in a folder of its own.
 REVB_VIEWS = FINAL_DB=$(BUILD_DIR)/eco_skip.odb VIEWS_GDS=$(BUILD_DIR)/eco_skip.gds \
     VIEWS=$(BUILD_DIR)/views_revb VIEWS_WORK=$(BUILD_DIR)/views_revb_work
 
 views-revb:
-	$(MAKE) $(REVB_VIEWS) views
+	$(MAKE) $(REVB_VIEWS) VIEWS_JOBS=$(VIEWS_JOBS) views
 
 # READ-BACK CHECK
 # Every view is read once more by a second tool: Liberty, SPEF and SDC in OpenSTA, the netlists in Yosys, the
