@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Nothing set the divider's phase. It could start in the other state, so that the chip's AXI master ran one clk_core cycle off (inputs with -150 ps, outputs with -55 ps). With no reset the divider stayed unknown in a four-state simulation, and a reset on it would stop clk_cfg or let it run at full rate.
      - serious
      - Input cfg_phase from the chip's clock generator drives the divider gate's enable through one register. clk_cfg runs through every reset and has the chip's phase.
-     - Every bench run drives cfg_phase as specified and checks that AXI and irq outputs change only after the chip's clk_cfg edges. Resets alone and together: ``test=reset_core``, ``test=reset_cfg``, ``test=reset_smp``, ``test=reset_random``. The four-state Icarus run belongs to the first full pass and has not run yet.
+     - Every bench run drives cfg_phase as specified and checks that AXI and irq outputs change only after the chip's clk_cfg edges. Resets alone and together: ``test=reset_core``, ``test=reset_cfg``, ``test=reset_smp``, ``test=reset_random``. The four-state Icarus run is ``make check-xprop``: after the three resets with cfg_phase driven, no AXI, irq or scan output is unknown over 800 samples each, and seven AXI accesses are answered. It runs in CI on revision A and in ``make signoff`` on revisions A and B; it passed in run full-2 on both (16 items each), and its bad case (one reset removed) fails.
    * - R2
      - Gating the channels' read registers during the build made the read-modify-write of term 1 merge into a stale word, so only slots 7 and 15 came out right.
      - serious
@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Qualifying the accumulator's restart or hand-off with the accumulate enable would, once the respin gates samples 0 to 5, add one sweep into the next.
      - serious
      - Restart and hand-off follow the sample index alone. The enable only masks the addend.
-     - Rev A: the enable's source is the sample-valid signal of the sweep, and restart and hand-off do not read it. The respin bench test with the enable held low at the ends and the respin's equivalence proof come with the respin and have not run.
+     - Rev A: the enable's source is the sample-valid signal of the sweep, and restart and hand-off do not read it. Revision B: every bench run with ``+revision=B`` (the sign-off bench of signoff/norris_dpda_revb.toml) holds the enable low for samples 0 to 5 and 506 to 511 and checks all 152 sums of each capture against the model's sums over j = 6 to 505, over two accumulated captures in ``test=workload``; it passed in runs revb-2 and full-2. The final netlist of revision B is proved against its RTL by the rtl check (full-2). The equivalence to its resynthesised netlist is given in the README's Release section.
    * - R6
      - With a lag of 7, outputs 6 to 8 still read zero-filled lag inputs.
      - minor
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - The respin's overflow flag on a spare flop has no reset and would read a false overflow after power-up.
      - minor
      - The synchronized core reset carries ``keep`` so that the respin can take it into the flag's next state.
-     - Respin bench test, not yet written.
+     - Every bench run on the flag and revision B begins by reading STATUS as 0 after power-up, the sign-off's gate-level runs from random starts among them, and ``test=overflow`` checks that OVERFLOW survives a register file reset and is cleared by a core reset. ``make check-xprop`` on revision B reads STATUS as 0 with no unknown bit after the resets. Both passed in run full-2.
    * - R8
      - A table rewritten while samples arrive could be taken in part.
      - minor
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - On a 50 um grid of spare clusters the centre of a square is 50 um from every cluster along routes.
      - minor
      - A grid of at most 40 um.
-     - Own spare-cell script. Not yet run.
+     - Own spare-cell script (``make spares``) and ``make check-cells``: 40 grid clusters of 33.4 x 33.0 um, worst point 33.6 um from a spare along routes, 0.62% of the cell area after routing (run full-2, revision A; the same on revision B with 32 spare cells in use).
    * - S1
      - Registering cfg_phase as "high in the cycle before the clk_cfg edge" makes the gate pass the following edge, so the block's clk_cfg rises one clk_core cycle after the chip's. Zero-delay simulation and STA both miss it.
      - serious
@@ -91,7 +91,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - AXI and irq budgets seem to count from the divider's output, so that the latency up to the gate is added to both external edges.
      - none
      - No change. The budgets count from the mean arrival of clk_cfg at the block's registers (``at_mean_arrival``), and the chip clocks its master with that insertion (integration notes, Clocks). The reports show both edges referenced to a clk_cfg register's clock pin after the tree.
-     - Early sign-off run on the synthesized netlist. The placed and routed timing belongs to the first full pass.
+     - Early sign-off run on the synthesized netlist, then the sign-off timing on the routed and extracted layout: every AXI and irq budget met from the mean arrival, both modes, SS, TT and FF (run full-2).
    * - S4
      - A START during the sweeps of capture A started capture B into the same capture RAMs and shadow registers, and A's remaining sums used B's samples, with no error.
      - serious

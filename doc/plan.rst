@@ -62,6 +62,8 @@ merge_slot is copied once a channel because the flat netlist had merged the two 
 
 Yosys merges flops with equal inputs (opt_merge) and equal bits of one register (wreduce), and a keep attribute on a net stops neither. Each slice's copies are therefore written in an always_ff of their own with a keep attribute, which the SystemVerilog reader places on the flops, so that copies of one bit never sit in one register. Synthesis still folds the stage-3 merge register into one of the copies, which then also drives the macro enables and build_done. These paths had at least 224 ps of slack in route-2.
 
+Every copy of a bit and merge_term[3]'s bit load the same bit of merge_term[2] at every clk_core edge, and none has a reset, so from the first edge on they hold equal values. Which copy synthesis keeps for merge_term[3] depends on the order of the netlist: revision A's netlist reads merge_hi_copy[3] of channel 1 for bit 3, merge_slot_copy[2] of channel 0 for bit 2 and merge_slot_copy[1:0] of channel 1 for bits 1 and 0, and a resynthesis of the patched RTL took other copies. The respin's RTL therefore reads those same copies in place of merge_term[3] (the first respin patch, eco/copies.patch), so that its netlist and revision A's layout read the same registers and the equivalence pairs them by name. Before the first edge the copies can differ, as merge_term[3] itself is unknown then; build_done and the macro enables are reset or qualified by merge_valid[3], which has a reset.
+
 The copies add 206 flops and take 24 select flops away (synthesis of this RTL: 75,640 cells against 75,316). Their effect on timing is recorded with the first routed run that contains them.
 
 Cycle budget
@@ -175,7 +177,9 @@ Structure
 - Buffers above the leaves are BUFx24, leaf buffers BUFx16f and clock gates ICGx8DC, all SLVT. Every stage reads the SLVT views of these cells, and timing repair never takes an SLVT cell, so they stay under 1% of the cells against the specification's 32%.
 - clk_smp gets its own tree from the tree builder, from the west pin.
 
-The nets from the root to the taps carry a non-default rule of double spacing on M2 to M7, and are estimated on M6 and M7. Runs cts-2, route-2 and full-1 used double width as well, which breaks the kit's width rules (a width that is an even multiple of the minimum) and its rectangle-only rule where a wide wire meets a via, so the rule now keeps the default width. The estimate follows, and the tree has not been measured with it yet. Every other clock net is estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's default of 51 ohm/um is nearly three times M5's.
+The nets from the root to the taps carry a non-default rule of double spacing on M2 to M7, and are estimated on M6 and M7. Runs cts-2, route-2 and full-1 used double width as well, which breaks the kit's width rules (a width that is an even multiple of the minimum) and its rectangle-only rule where a wide wire meets a via, so the rule now keeps the default width. Every other clock net is estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's default of 51 ohm/um is nearly three times M5's.
+
+The router does not keep the trunk on M6 and M7. On the final database of run full-2, which rebuilt route-4's layout unchanged, the three nets from the root through the trunk repeater to the hub's output have 474 um of wire: 225 um on M4, 168 um on M5 and 81 um on M6, none on M7. The four branch nets from the hub to the taps have 633 um: 194 um on M4, 384 um on M5, 50 um on M6 and 4 um below M4. The tree meets its limits so routed (Measurement).
 
 Matching
 ~~~~~~~~
@@ -203,9 +207,23 @@ largest clock-pin slew  46.5 ps      36.4 ps      39.6 ps      60 ps at TT
 
 Insertion, skew and slew meet their limits. On the latest paths the clock passes the port, the root, one trunk repeater, the hub, a branch buffer, the tap, one branch level and the leaf driver.
 
+Results of run full-2 on its final database (route-4's layout, rebuilt unchanged), routed and extracted, with the SPEF of each corner:
+
+======================  ===========  ===========  ===========  ====================
+Figure                  SS           FF           TT           Limit
+======================  ===========  ===========  ===========  ====================
+earliest sink           262.3 ps     183.4 ps     211.7 ps
+latest sink             310.3 ps     226.5 ps     254.4 ps     350 ps at SS
+skew                    48.0 ps      43.1 ps      42.8 ps      80 ps
+clk_cfg sinks           262 to 301   183 to 223   212 to 248
+largest clock-pin slew  36.6 ps      29.1 ps      29.3 ps      60 ps at TT
+======================  ===========  ===========  ===========  ====================
+
+The tree has 9,122 clk_core and 496 clk_cfg sinks. The earliest sinks are clk_cfg registers of the results window, and the latest are lane and channel operand registers.
+
 Open items:
 
-- The trunk's estimate assumes that the router puts those nets on M6 and M7. The flow sets one layer range for all clock nets, so this is not yet enforced, and the figures must be read again from the routed tree.
+- The trunk's estimate assumes M6 and M7, while the router puts it mostly on M4 and M5 (Structure). OpenROAD sets one layer range for all clock nets and none for single nets, so the estimate is not enforced; the routed figures above meet the limits with 39.7 ps of insertion to spare.
 
 Routing and repair
 ------------------
