@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Qualifying the accumulator's restart or hand-off with the accumulate enable would, once the respin gates samples 0 to 5, add one sweep into the next.
      - serious
      - Restart and hand-off follow the sample index alone. The enable only masks the addend.
-     - Rev A: the enable's source is the sample-valid signal of the sweep, and restart and hand-off do not read it. Revision B: every bench run with ``+revision=B`` (the sign-off bench of signoff/norris_dpda_revb.toml) holds the enable low for samples 0 to 5 and 506 to 511 and checks all 152 sums of each capture against the model's sums over j = 6 to 505, over two accumulated captures in ``test=workload``; it passed in runs revb-2 and full-2. The final netlist of revision B is proved against its RTL by the rtl check (full-2). The equivalence to its resynthesised netlist is given in the README's Release section.
+     - Rev A: the enable's source is the sample-valid signal of the sweep, and restart and hand-off do not read it. Revision B: every bench run with ``+revision=B`` (the sign-off bench of signoff/norris_dpda_revb.toml) holds the enable low for samples 0 to 5 and 506 to 511 and checks all 152 sums of each capture against the model's sums over j = 6 to 505, over two accumulated captures in ``test=workload``; it passed in runs revb-2 and full-2. The final netlist of revision B is proved against its RTL by the rtl check (full-2). The sign-off's equiv proves it against its resynthesised netlist, 9,701 of 9,701 registers, in run full-3 (release 1.1).
    * - R6
      - With a lag of 7, outputs 6 to 8 still read zero-filled lag inputs.
      - minor

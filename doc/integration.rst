@@ -95,7 +95,7 @@ The model tool writes arcs only for clocks defined on ports, and clk_cfg is gene
 
 Ports without an arc in the models are scan_en (held at 0 in functional mode), the inputs that the slave never reads (s_axi_awprot, s_axi_arprot, s_axi_wstrb and the two low bits of each address) and bit 0 of each response, which is tied low.
 
-``make check-views`` (``check-views-revb`` for revision B) reads every view back in a second tool: each Liberty file, SPEF and SDC file in OpenSTA, both netlists in Yosys with the kit's cells, the LEF in OpenROAD and the GDS in KLayout. It compares ports, pins, outline and top cell across the views, and ``check-views-bad`` sees it fail on seven planted faults. In run full-2 it passed 34 of 34 items on each revision.
+``make check-views`` (``check-views-revb`` for revision B) reads every view back in a second tool: each Liberty file, SPEF and SDC file in OpenSTA, both netlists in Yosys with the kit's cells, the LEF in OpenROAD and the GDS in KLayout. It compares ports, pins, outline and top cell across the views, and ``check-views-bad`` sees it fail on seven planted faults. In run full-3 ``make signoff`` wrote both revisions' views and read them back: 34 of 34 items on each.
 
 Power
 -----

@@ -1,3 +1,90 @@
+Release 1.1
+===========
+
+Release 1.1 closes revision B's equivalence in the sign-off command, so that both respin configurations pass with signoff/pending empty, and makes ``make signoff`` write and read back both revisions' hand-off views. Revision A's RTL, scripts and layout are release 1.0's.
+
+The respin's equivalence: cause and attempts
+--------------------------------------------
+
+In release 1.0 (run full-2) the sign-off command's equiv item failed in both respin configurations with::
+
+    fail registers: 5 of 9701 registers' next states differ from the synthesised netlist: build_done_reg,
+    u_store.gen_channel[0].u_channel.ram_enable_hi_reg, u_store.gen_channel[0].u_channel.ram_enable_lo_reg,
+    u_store.gen_channel[1].u_channel.ram_enable_hi_reg, u_store.gen_channel[1].u_channel.ram_enable_lo_reg
+
+and points.txt held the same five as ``differs registers`` lines. The five registers read merge_term[3] of the basis store. Synthesis merges each bit of merge_term[3] into one of the kept channel copies that load the same bit of merge_term[2] (merge_hi_copy for bit 3, merge_slot_copy for bits 2 to 0; the plan, Store control copies), and which copy it keeps follows the order of the netlist. A trace of each netlist's next-state cones gave:
+
+=========================  ===================================  =====================================
+Netlist                    bit 3 (build_done and the enables)   bits 2 to 0 (build_done)
+=========================  ===================================  =====================================
+revision A                 channel 1 merge_hi_copy[3]           channel 0 slot[2], channel 1 slot[1:0]
+flag, 1.0                  channel 0 merge_hi_copy[2]           channel 1 slot[2:0]
+B, 1.0                     channel 0 merge_hi_copy[3]           channel 1 slot[2:0]
+=========================  ===================================  =====================================
+
+The check pairs registers by name, and the copies that the two netlists read are then distinct registers whose equality it does not use, so the five next states differ. The flow, not the command, made the two netlists read different copies, so the 'tool:' reason did not hold.
+
+Three ways were tried. The first is release 1.0's (equiv-probe): sign-off version 1.6d, no change to the design, the same five registers. The next two ran the command's equiv alone (``--only equiv``, version 1.6d) on a stand-in configuration that is not committed: revision A's synthesised netlist linked into a database as the final netlist and a resynthesised flag netlist as files.synth, as in equiv-probe. In the stand-in ``s_axi_rdata[7]_reg`` reads the flag that revision A's netlist lacks and ``overflow_reg`` has no partner, so one register must differ even where the five are proved.
+
+=====================  ======================================================  ====================================================
+Run                    Change                                                  equiv, points.txt
+=====================  ======================================================  ====================================================
+equiv-probe (1.0)      none; version 1.6d                                      6 of 9655 differ: the five and s_axi_rdata[7]_reg
+equiv-keep             the respin's synthesis keeps merge_term[3] as a          6 of 9655 differ: the five and s_axi_rdata[7]_reg;
+                       register of its own (a keep attribute on its flops       the four kept merge_term[3] flops are not listed
+                       after the memory is mapped); the five read it            as without a partner (114 s)
+equiv-copy             eco/copies.patch: the respin's RTL reads the copies      1 of 9655 differs: s_axi_rdata[7]_reg, the
+                       that revision A's netlist reads, in place of             stand-in's own miss; the five are proved (98 s)
+                       merge_term[3]
+=====================  ======================================================  ====================================================
+
+equiv-keep did not help: the command does not prove the kept merge_term[3] equal to the copy that revision A's layout reads. equiv-copy did, and its patch is now the first of each respin's patches. Every copy of a bit loads the same bit of merge_term[2] at every clk_core edge, as merge_term[3] does, and none has a reset, so the patched RTL differs from the old one only before the first clock edge, where merge_term[3] itself is unknown; the plan (Store control copies) states this. The bench on both patched revisions, the rtl check against the patched RTL and gatesim cover the patched RTL in every sign-off run of the respin configurations.
+
+The patch was then checked on the real configurations, on full-2's layout and ECO databases with the flag and revision B resynthesised from the patched RTL (commit 14373d2) and signoff/pending empty (run preview-1.1, output folders of their own). Revision B: ``SIGNOFF PASS norris_dpda_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults``, equiv 6 of 6 items (``9701 of 9701 registers' next states proved equal to the synthesised netlist``, 1,232 s). The flag's first run was killed by the kernel's out-of-memory killer (a 13 GB process of the command) when both configurations started at once beside nothing else; run again alone it gave ``SIGNOFF PASS norris_dpda_flag: 30 passed``, equiv 6 of 6 (646 s). points.txt of each holds only the 15 registers that exist only in the final netlist (the tree's gate copies and the scan lockup latches, which [[inserted]] covers). Both caught 26 of 30 drawn mutants (86.7%, survivors 1, 15, 18 and 23) and 18 of 20 of the control draw.
+
+With every register proved by the command, ``make check-clone-equiv``, which proved only the registers that points.txt listed, covers nothing more, and it is removed with its script and bad case.
+
+full-3: both revisions signed off from one recorded make signoff
+----------------------------------------------------------------
+
+full-3 is one ``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES = 8, the default) in a clean clone of commit 54676ce with an empty build folder, on sign-off version 1.6d. The three sign-off runs each held the record lock, so they ran one after the other, while the ECO routes, views and own checks went on beside them. It took 3 h 48 min and 39.7 GB of memory at most (sampled every 30 seconds); the flag's preview-1.1 run shared the machine until 16:39, a CI run at a lower priority from 16:40 to 17:02, and the ``--release`` runs of revision A and the flag from 18:55.
+
+=====================================  ======  ========  =====================================================
+Step                                   Start   Minutes   Result
+=====================================  ======  ========  =====================================================
+synthesis, A, flag and B               16:12   4         75,585, 75,645 and 75,570 cells
+floorplan to detailed placement        16:14   15
+clock tree                             16:29   8
+global route with repair               16:37   8
+detailed route                         16:45   30        0 markers
+repair stage and fill                  17:15   33
+GDS, A; sign-off, views, own checks    17:48   33        SIGNOFF PASS; views 34 of 34; own checks pass
+ECO, change 2 (flag)                   17:49   31        0 markers, 0 antenna nets
+ECO, change 1 (skip), on the flag's    18:20   33        0 markers, 0 antenna nets
+sign-off, flag; XOR                    18:21   51        SIGNOFF PASS; below M1 identical
+sign-off, views, own checks, B; XOR    18:53   68        SIGNOFF PASS; views 34 of 34; own checks pass; below M1 identical
+=====================================  ======  ========  =====================================================
+
+The verdicts of the recording runs, and of the ``--release`` runs on the same build afterwards, each with an output folder of its own::
+
+    SIGNOFF PASS norris_dpda: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS norris_dpda_flag: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS norris_dpda_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    --release:
+    SIGNOFF PASS norris_dpda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS norris_dpda_flag: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS norris_dpda_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A recording run marks record not applicable, since it writes the record; the ``--release`` runs compare every figure with the record just written, and passed it.
+
+Revision A came out as full-2's and route-4's: 0 markers after detailed routing, 84,778 placed cells and 10,457.6 um2, setup +26.357 ps at SS in func, hold +0.701 ps at FF (+15.2 ps at SS, +7.2 ps at TT), 119.43 mW, IR drop 1.94% on VDD and 1.96% on VSS, 509,272 um of wire, DRC on 96 of 476 windows, 27 of 30 drawn mutants caught (90%; survivors 15, 18 and 22; mutant 1 proved equivalent) and 18 of 20 of the control draw, so runs/signoff.csv's rows for revision A are unchanged. The own checks passed with full-2's figures: scan shift (52 items), four-state reset check (16 items), cells (0.62% spare area, 33.6 um) and clock tree (insertion 310.3 ps; skew 48.0, 43.1 and 42.8 ps).
+
+The ECO stages gave full-2's reports to the last line but their run times (32.2 and 32.7 minutes, beside the sign-off runs): 19 and 18 spare cells rewired, 40 and 30 nets rerouted, 0 router markers and 0 antenna nets. The respin configurations: equiv 6 of 6 items in each (9,701 of 9,701 registers' next states proved equal to the resynthesised netlist); rtl 7 of 7; frozen 5 of 5; setup +26.351 ps and hold +0.700 ps (flag) and +26.351 ps and +0.746 ps (B), revision A's own paths; 26 of 30 drawn mutants caught in each (86.7%, survivors 1, 15, 18 and 23, against the bar of 85%) and 18 of 20 of the control draw. The record changed in one figure of each: synth_cells, 75,688 to 75,645 for the flag and 75,635 to 75,570 for revision B, as the patched RTL synthesises to fewer cells. ``make check-xor`` found every layer below M1 identical in both comparisons (17,844,653 shapes), with the metal changes of full-2, and ``make check-xor-bad`` failed on 12 layers below M1, as it must. The own checks passed on revision B with full-2's figures: scan shift (52 items), four-state reset check (16 items), cells (32 spare cells in use) and clock tree (insertion 311.0 ps; skew 48.3, 43.2 and 43.0 ps).
+
+Hand-off views: ``make views`` and ``make views-revb`` ran inside the sign-off targets, beside the sign-off runs, and ``make check-views`` and ``make check-views-revb`` passed 34 of 34 items each (``CHECK VIEWS PASS (34 of 34 items pass)``). ``make check-views-bad`` was not run in full-3; it is not part of make signoff.
+
+Not run: the flag configuration has no own checks or views of its own, since it is a fallback for revision B. The ECO scripts' new order (routed database renamed after the report) ran only on its good path; no report error was made to test that the routed database stays.
+
 Release 1.0
 ===========
 

@@ -75,7 +75,7 @@ Each respin configuration ran three times on the same databases, GDS and patched
 
 In the two recorded runs every other check passed, among them frozen (5 of 5), electrical, slack (36 of 36), clocks, lvs, drc, routing, ir, power (119.4 mW for revision B), bench, gatesim, coverage, mutants and rtl (7 of 7). Setup slack is +26.4 ps and hold slack +0.7 ps on both, revision A's own paths. ``make check-clone-equiv`` proved the five registers of each configuration, taking the two slot copies and the eight half-word copies of the store as classes (flag: ``gen_channel[0].merge_hi_copy[2]`` for revision A's ``gen_channel[1].merge_hi_copy[3]``; B: ``gen_channel[0].merge_hi_copy[3]``).
 
-Not run: one ``make signoff`` from a clean checkout that builds both revisions; revb-2 used route-4's revision A files and the respin targets alone. Run full-2 has since done that (the record Release 1.0). The flag configuration has no own checks or views of its own, since it is a fallback for revision B.
+Not run: one ``make signoff`` from a clean checkout that builds both revisions; revb-2 used route-4's revision A files and the respin targets alone. Run full-2 has since done that (the record Release 1.0). Release 1.1 removed the cause of the five registers' miss, by making the respin's RTL read the copies that revision A's netlist reads, and with it ``make check-clone-equiv`` and its script (the record Release 1.1). The flag configuration has no own checks or views of its own, since it is a fallback for revision B.
 
 revb-1: both changes on route-3b's database
 -------------------------------------------

@@ -26,7 +26,7 @@ norris_dpda_flag,max_delays_ns,0.941176
 norris_dpda_flag,period_ns,0.941176
 norris_dpda_flag,power_mw,119.439
 norris_dpda_flag,setup_slack_ns,0.026351
-norris_dpda_flag,synth_cells,75688
+norris_dpda_flag,synth_cells,75645
 norris_dpda_flag,timed_endpoints,43750
 norris_dpda_flag,wire_length_um,510505
 norris_dpda_revb,bench_capture_cycles,42571
@@ -41,6 +41,6 @@ norris_dpda_revb,max_delays_ns,0.941176
 norris_dpda_revb,period_ns,0.941176
 norris_dpda_revb,power_mw,119.428
 norris_dpda_revb,setup_slack_ns,0.026351
-norris_dpda_revb,synth_cells,75635
+norris_dpda_revb,synth_cells,75570
 norris_dpda_revb,timed_endpoints,43750
 norris_dpda_revb,wire_length_um,510778
