@@ -1289,6 +1289,27 @@ module norris_dpda_tb;
     read_entry(5, real_part, imag_part, response);
     check_store("staged writes", 1);
 
+    // Only writes to words 0 to 2 of the results window go to the staging
+    // register: writes to other registers at the same word offsets, and to an
+    // unmapped address, leave it as staged.
+    write_expect(result_address(7, 0), 32'h7777_0000, OKAY);
+    write_expect(result_address(7, 1), 32'h7777_0001, OKAY);
+    write_expect(result_address(7, 2), 32'h7777_0002, OKAY);
+    write_term(4, 32'h0000_1101);
+    write_term(5, 32'h0000_2212);
+    write_term(6, 32'h0000_3323);
+    write_coef(0, 32'h0000_1234);
+    write_coef(1, 32'h0000_5678);
+    write_coef(2, 32'h0000_1357);
+    write_expect(12'h010, 32'hDEAD_0010, SLVERR);
+    write_expect(12'h0A4, 32'hDEAD_00A4, SLVERR);
+    write_expect(12'h0A8, 32'hDEAD_00A8, SLVERR);
+    write_expect(result_address(7, 3), 32'h7777_0003, OKAY);
+    expected_real[7] = 64'h7777_0001_7777_0000;
+    expected_imag[7] = 64'h7777_0003_7777_0002;
+    check_registers("writes beside staging");
+    check_store("staging beside other writes", 1);
+
     // a read and a write in flight together on one address
     fork
       axi_write(ADDR_TERM + 12'd20, 32'h0000_1203, write_response);
