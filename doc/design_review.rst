@@ -101,7 +101,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - A core reset during a RESULT read dropped the request, and the read never got its response.
      - serious
      - A core reset ends an outstanding RESULT access with SLVERR, held until READY.
-     - ``test=reset_core``: core reset during RESULT accesses.
+     - ``test=reset_core``: core reset during RESULT accesses. The record Norris-DPDA surviving mutants (Mutant 18) shows why a lost reset of the core's acknowledge toggle changes no output under the interface's reset times: the register file takes the toggle as an edge, and the one edge that the reset makes falls while it sees the core reset.
    * - S6
      - The Gram channel of about 12 um leaves rows under 14 um, which get no well tap.
      - serious
