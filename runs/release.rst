@@ -1,3 +1,48 @@
+Release 1.2
+===========
+
+Release 1.2 adds one check to the bench's registers run and answers every surviving mutant in the record Norris-DPDA surviving mutants. The RTL, the respin patches, the flow and the sign-off configurations are release 1.1's, so both layouts are as released.
+
+The bench check and the probe draws
+-----------------------------------
+
+The record Norris-DPDA surviving mutants lists the runs: full-3's three configurations (default draw) and the mutants check alone on revision A with seeds 1 and 2 (probe-seed1 and probe-seed2 on release 1.1's bench; probe-seed1b and probe-seed2b with the new check). Of the default draw's survivors none can change an output, as the record shows for each from the RTL. Of the probe draws' five, seed 1's mutant 1 wrote the results window's staging register on every write at word offsets 0 to 2, whatever the address; the interface sends only the results window's writes there. The registers run now stages words 0 to 2 of entry 7, writes TERM 4 to 6, COEF 0 to 2 and three unmapped addresses at those offsets, then word 3, and compares the store with the model (commit 97dc4ff). With the mutant on, the command's rerun ends ``BENCH FAIL: staging beside other writes: 1 RESULT entries differ from the model``; without it, the bench passes 15 of 15 items on revision A (all eleven runs together took 22.6 s of wall time in a bench-only run beside full-4's synthesis, 37.7 s in full-4's sign-off run of revision A beside its ECO route, and 64.8 s in the ``--release`` run of revision A, which shared the machine with two other runs; the command passed the bench in each). Seed 1 then caught 29 of 30 drawn mutants and seed 2 28 of 30, with 20 and 19 of 20 of the control draws.
+
+full-4: the release run
+-----------------------
+
+full-4 ran ``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES = 8, the default) in a clean clone of commit 97dc4ff with an empty build folder, on sign-off version 1.6d, from 21:22. The CI run of the same commit shared the machine until 21:44 (it passed, in 21.7 minutes). It was not one uninterrupted make. Revision A's recording run passed at 23:39, and a ``--release`` run of revision A was started beside the make at 23:46. With the flag's recording run and the skip's ECO route that was more than the machine's 47 GB: at 00:20 the kernel's out-of-memory killer ended the flag's recording run (a python process of the command, 14 GB), after its frozen check had passed, and the make stopped once the ECO route had finished (rc 2). At 00:33 ``make signoff-flag signoff-revb SIGNOFF_ARGS=--record`` ran in the same clone and build folder: every build result of the first make was kept by its content stamps, revision B's GDS (not yet streamed) was written, and the two sign-off runs, revision B's views, own checks and read-back, both XORs and the XOR's bad case ran as ``make signoff`` runs them. It ended at 01:57 with rc 0. The ``--release`` runs of the flag and revision B followed, each with an output folder of its own, beside at most one other run. A ``--release`` run beside the make's recording runs needs more memory than the machine has while an ECO route runs too.
+
+=====================================  ======  ========  =====================================================
+Step                                   Start   Minutes   Result
+=====================================  ======  ========  =====================================================
+synthesis, A, flag and B               21:22   6         75,585, 75,645 and 75,570 cells
+floorplan to detailed placement        21:25   16
+clock tree                             21:41   8
+global route with repair               21:50   9
+detailed route                         21:58   27        0 markers
+repair stage and fill                  22:26   35
+GDS, A; sign-off, views, own checks    23:01   38        SIGNOFF PASS; views 34 of 34; own checks pass
+ECO, change 2 (flag)                   23:01   36        19 spare cells rewired, 40 nets rerouted, 0 markers
+ECO, change 1 (skip), on the flag's    23:37   40        18 spare cells rewired, 30 nets rerouted, 0 markers
+sign-off, flag                         23:40   40        ended by the out-of-memory killer at 00:20
+second make: sign-off, flag; XOR       00:33   40        SIGNOFF PASS; below M1 identical
+second make: B's GDS, views, checks    00:33   20        views 34 of 34; own checks pass
+second make: sign-off, B; XORs         01:13   44        SIGNOFF PASS; below M1 identical; bad case fails
+=====================================  ======  ========  =====================================================
+
+The verdicts of the recording runs and of the ``--release`` runs::
+
+    SIGNOFF PASS norris_dpda: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS norris_dpda_flag: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS norris_dpda_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    --release:
+    SIGNOFF PASS norris_dpda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS norris_dpda_flag: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS norris_dpda_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+runs/signoff.csv came out unchanged in all three configurations: revision A as full-3 (84,778 cells, setup +26.357 ps, hold +0.701 ps at FF, 119.43 mW), the flag and revision B with full-3's figures (setup +26.351 ps, hold +0.700 and +0.746 ps, 75,645 and 75,570 synthesised cells). equiv proved 9,701 of 9,701 registers in both respin configurations, frozen passed 5 of 5 in each, and the own checks repeated full-3's figures (revision A: insertion 310.3 ps, skew 48.0, 43.1 and 42.8 ps, 0.62% spare area and 33.6 um; revision B: insertion 311.0 ps, skew 48.3, 43.2 and 43.0 ps, 32 spare cells in use). Mutants, default draw: revision A 27 of 30 (survivors 15, 18 and 22; mutant 1 proved equivalent) and 18 of 20 of the control draw; the flag and revision B 26 of 30 (survivors 1, 15, 18 and 23) and 18 of 20 each, every survivor answered in the record Norris-DPDA surviving mutants.
+
 Release 1.1
 ===========
 
