@@ -1,15 +1,53 @@
 Release 1.2
 ===========
 
-Release 1.2 adds one check to the bench's registers run and answers every surviving mutant in the record Norris-DPDA surviving mutants. The RTL, the respin patches, the flow and the sign-off configurations are release 1.1's, so both layouts are as released.
+Release 1.2 adds one check to the bench's registers run and answers every surviving mutant in the record Norris-DPDA surviving mutants. The RTL, the respin patches, the flow and the sign-off configurations are release 1.1's, so both layouts are as released. Its release run is full-5, one uninterrupted ``make signoff SIGNOFF_ARGS=--record`` of commit 53c653a; full-4, of commit 97dc4ff with the same build inputs, was stopped once and resumed.
 
 The bench check and the probe draws
 -----------------------------------
 
 The record Norris-DPDA surviving mutants lists the runs: full-3's three configurations (default draw) and the mutants check alone on revision A with seeds 1 and 2 (probe-seed1 and probe-seed2 on release 1.1's bench; probe-seed1b and probe-seed2b with the new check). Of the default draw's survivors none can change an output, as the record shows for each from the RTL. Of the probe draws' five, seed 1's mutant 1 wrote the results window's staging register on every write at word offsets 0 to 2, whatever the address; the interface sends only the results window's writes there. The registers run now stages words 0 to 2 of entry 7, writes TERM 4 to 6, COEF 0 to 2 and three unmapped addresses at those offsets, then word 3, and compares the store with the model (commit 97dc4ff). With the mutant on, the command's rerun ends ``BENCH FAIL: staging beside other writes: 1 RESULT entries differ from the model``; without it, the bench passes 15 of 15 items on revision A (all eleven runs together took 22.6 s of wall time in a bench-only run beside full-4's synthesis, 37.7 s in full-4's sign-off run of revision A beside its ECO route, and 64.8 s in the ``--release`` run of revision A, which shared the machine with two other runs; the command passed the bench in each). Seed 1 then caught 29 of 30 drawn mutants and seed 2 28 of 30, with 20 and 19 of 20 of the control draws.
 
-full-4: the release run
+full-5: the release run
 -----------------------
+
+full-5 ran ``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES = 8, the default) in a clean clone of commit 53c653a with an empty build folder, on sign-off version 1.6d, from 02:56 to 06:53 (3 h 57 min, rc 0), with nothing else on the machine. Commit 53c653a changes no input of the build or of the sign-off from commit 97dc4ff: it adds the records. The make was not stopped or resumed. The three ``--release`` runs followed in the same clone, each with an output folder of its own: revision A's alone (06:54 to 07:19), then the flag's (from 07:19) and revision B's (from 07:23) side by side. At 07:28 the kernel's out-of-memory killer ended the flag's run (its python process, 11.7 GB), after its frozen check had passed; revision B's run went on and passed at 07:55. The flag's ``--release`` run was then run again alone, from 07:55 to 08:25, and passed. Two sign-off runs of the respin configurations side by side need more than the machine's 47 GB; they must run one after the other, as ``make signoff`` runs them. The memory in use, sampled every 30 s, peaked at 33.7 GB (05:20, revision A's sign-off run beside the flag's ECO route).
+
+=====================================  ======  ========  =====================================================
+Step                                   Start   Minutes   Result
+=====================================  ======  ========  =====================================================
+synthesis, A, flag and B               02:56   5         75,585, 75,645 and 75,570 cells
+floorplan to detailed placement        02:59   15
+clock tree                             03:14   8
+global route with repair               03:23   8
+detailed route                         03:32   34        0 violations
+repair stage and fill                  04:07   42
+GDS, A; sign-off, views, own checks    04:50   39        SIGNOFF PASS; views 34 of 34; own checks pass
+ECO, change 2 (flag)                   04:50   39        19 spare cells rewired, 40 nets rerouted, 0 markers
+ECO, change 1 (skip), on the flag's    05:31   36        18 spare cells rewired, 30 nets rerouted, 0 markers
+flag's GDS; sign-off, flag; XOR        05:31   48        SIGNOFF PASS; below M1 identical
+B's GDS, views, own checks             06:09   16        views 34 of 34; own checks pass
+sign-off, B; XORs                      06:09   45        SIGNOFF PASS; below M1 identical; bad case fails
+=====================================  ======  ========  =====================================================
+
+The verdicts of the recording runs and of the ``--release`` runs::
+
+    SIGNOFF PASS norris_dpda: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS norris_dpda_flag: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS norris_dpda_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    --release:
+    SIGNOFF PASS norris_dpda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS norris_dpda_flag: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS norris_dpda_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+runs/signoff.csv came out unchanged in all three configurations, with full-3's and full-4's figures (revision A: 84,778 cells, setup +26.357 ps, hold +0.701 ps at FF, 119.43 mW). equiv proved 9,701 of 9,701 registers in both respin configurations and frozen passed 5 of 5 in each. The own checks' logs of revisions A and B, and the two ECO reports, are byte for byte full-4's.
+
+Mutants, default draw, in the recording runs: each configuration caught 26 of 30 drawn, the bar, and 18 of 20 of the control draw (survivors 94 and 104). Revision A's drawn survivors were 1, 15, 18 and 22. Mutant 1 had been proved equivalent in every kept sign-off run of revision A; here its proof, started at 05:16 while the flag's ECO route ran beside the sign-off run, was undecided at the command's limit of 20 CPU seconds (187 s of wall time). In revision A's ``--release`` run, alone on the machine, it was proved equivalent in 9.9 s and revision A caught 27 of 30. The flag's and revision B's survivors were 1, 15, 18 and 23, as in every run since release 1.0. The record Norris-DPDA surviving mutants answers each.
+
+The bench passed in every run. Its eleven runs (revision A) took 41.8 s of wall time together in the recording run, for 24.3 s of CPU time, and 28.4 s (25.5 s of CPU time) in the ``--release`` run alone on the machine; the respin configurations' twelve runs took 47.8 s (flag) and 40.1 s (B) in the recording runs, for 31.4 s of CPU time each, and 64.7 s (30.4 s of CPU time) in revision B's ``--release`` run beside the flag's, and 32.5 s (29.6 s of CPU time) in the flag's ``--release`` run alone on the machine. In the ``--release`` runs revision A caught 27 of 30 drawn (mutant 1 proved equivalent) and the flag and revision B 26 of 30 (survivors 1, 15, 18 and 23), each 18 of 20 of the control draw. The sign-off command's help (function) asks for all runs under 40 seconds together; that holds alone on the machine and not beside the make's ECO routes, and is listed in the README's Open items.
+
+full-4: the first release run, resumed
+--------------------------------------
 
 full-4 ran ``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES = 8, the default) in a clean clone of commit 97dc4ff with an empty build folder, on sign-off version 1.6d, from 21:22. The CI run of the same commit shared the machine until 21:44 (it passed, in 21.7 minutes). It was not one uninterrupted make. Revision A's recording run passed at 23:39, and a ``--release`` run of revision A was started beside the make at 23:46. With the flag's recording run and the skip's ECO route that was more than the machine's 47 GB: at 00:20 the kernel's out-of-memory killer ended the flag's recording run (a python process of the command, 14 GB), after its frozen check had passed, and the make stopped once the ECO route had finished (rc 2). At 00:33 ``make signoff-flag signoff-revb SIGNOFF_ARGS=--record`` ran in the same clone and build folder: every build result of the first make was kept by its content stamps, revision B's GDS (not yet streamed) was written, and the two sign-off runs, revision B's views, own checks and read-back, both XORs and the XOR's bad case ran as ``make signoff`` runs them. It ended at 01:57 with rc 0. The ``--release`` runs of the flag and revision B followed, each with an output folder of its own, beside at most one other run. A ``--release`` run beside the make's recording runs needs more memory than the machine has while an ECO route runs too.
 

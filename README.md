@@ -8,13 +8,15 @@ The picture is the routed design of run route-4, which runs full-2 and full-3 re
 
 ## Release 1.2
 
-Release 1.2 is commit 97dc4ff: release 1.1's RTL, patches, flow, layouts and sign-off configurations, with one bench check more, built, judged and recorded by `make signoff SIGNOFF_ARGS=--record` in a clean clone, whose make was stopped once and resumed in the same build folder (run full-4, the record Release 1.2; last item below). The commits after 97dc4ff change no input of the build or of the sign-off: they add the records and this page. runs/signoff.csv came out of full-4 as full-3 had written it.
+Release 1.2 is commit 53c653a: release 1.1's RTL, patches, flow, layouts and sign-off configurations, with one bench check more (commit 97dc4ff; the commits after it up to 53c653a add records only), built, judged and recorded by one uninterrupted `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder (run full-5, the record Release 1.2), then `--release` on each configuration. runs/signoff.csv came out of full-5 as full-3 had written it. The commits after 53c653a add full-5's records and change no input of the build or of the sign-off.
 
 - The registers run now checks that writes to other registers and to unmapped addresses at word offsets 0 to 2 leave the results window's staging register as staged (the interface, Registers). It fails on a mutant of the seed-1 draw that no run caught before.
 - Every surviving mutant of the default draw, in all three configurations, and of two further draws on revision A (seeds 1 and 2) is answered in the record Norris-DPDA surviving mutants: one by the new check, the others by the reason, read from the RTL, why no output can change, except seed 2's mutant 27, which changes the order in which a read and a write offered together are taken, an order that the interface leaves to the slave.
 - Revision A: `SIGNOFF PASS norris_dpda: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and with `--release`: `SIGNOFF PASS norris_dpda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Revision B: `SIGNOFF PASS norris_dpda_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and with `--release`: `SIGNOFF PASS norris_dpda_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults`. The flag: `SIGNOFF PASS norris_dpda_flag: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and with `--release`: `SIGNOFF PASS norris_dpda_flag: 30 passed; not applicable: antenna, rebuilt, levels, faults`. equiv proves 9,701 of 9,701 registers in both respin configurations, both GDS match revision A's on every layer below M1 (17,844,653 shapes; the XOR's bad case fails on 12 layers), the own checks and the views' read-back (34 of 34 items each) pass on revisions A and B, and signoff/pending is empty.
-- Mutants in full-4: revision A caught 27 of 30 drawn (90%; survivors 15, 18 and 22; mutant 1 proved equivalent) and 18 of 20 of the control draw (survivors 94 and 104); the flag and revision B each caught 26 of 30 drawn (86.7%; survivors 1, 15, 18 and 23) and 18 of 20 of the control draw (survivors 94 and 104). The probe draws on revision A with this bench caught 29 of 30 (seed 1) and 28 of 30 (seed 2).
-- full-4 was not one uninterrupted make. A `--release` run of revision A, started beside it at 23:46 once revision A's recording run had passed, took memory that the flag's recording run and the skip's ECO route also needed: at 00:20 the kernel's out-of-memory killer ended the flag's sign-off run (a 14 GB process), and the make stopped when the ECO route had finished. `make signoff-flag signoff-revb SIGNOFF_ARGS=--record` was then run in the same clone and build folder at 00:33, which kept every build result of the first make and streamed only revision B's GDS before the two sign-off runs. Revision A's recording run and every build step are the first make's. One uninterrupted make of this commit has not been run; the record Release 1.2 gives the steps.
+- Mutants in full-5's recording runs: each configuration caught 26 of 30 drawn (86.7%, the bar) and 18 of 20 of the control draw (survivors 94 and 104). Revision A's survivors were 1, 15, 18 and 22: mutant 1, which every earlier kept sign-off run of revision A proved equivalent, was undecided at the command's fixed limit while the make's ECO route shared the machine; in revision A's `--release` run it was proved equivalent and revision A caught 27 of 30. The flag's and revision B's survivors were 1, 15, 18 and 23, as in every run since release 1.0. The probe draws on revision A with this bench caught 29 of 30 (seed 1) and 28 of 30 (seed 2).
+- The bench's eleven runs (twelve in the respin configurations, which add the overflow run) took 28.4 s of wall time together in revision A's `--release` run, alone on the machine (25.5 s of CPU time), and 41.8 s in its recording run beside the ECO route; in the respin configurations' recording runs 47.8 s (flag) and 40.1 s (B), for 31.4 s of CPU time. The sign-off command's guide of 40 s together is met alone on the machine (the flag's `--release` run: 32.5 s), not in the make's loaded runs; the command passed the bench in every run.
+- The flag's first `--release` run, started beside revision B's, was ended by the kernel's out-of-memory killer after its frozen check; it ran again alone and passed. Two sign-off runs of the respin configurations need more memory side by side than the machine's 47 GB.
+- Run full-4 (commit 97dc4ff) gave the same verdicts and figures, with mutant 1 proved equivalent in revision A's recording run (27 of 30), but its make was stopped once by the machine's out-of-memory killer and resumed in the same build folder; the record Release 1.2 keeps it.
 
 ## Release 1.1
 
@@ -26,7 +28,7 @@ Release 1.0 is commit 0952ef7, built and judged by run full-2: revision A signed
 
 ## Status
 
-Run full-4 (release 1.2, commit 97dc4ff) rebuilt revision A with full-3's figures to the last digit of runs/signoff.csv and of the own checks, and the respin with the same ECO reports but their run times; the tables keep full-3's runs and commits, which full-4 repeated. full-3 ran `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 54676ce with an empty build folder: synthesis of both revisions, revision A's flow to GDS, the two ECO routes on revision A's routed database, the respin's GDS, the three sign-off configurations (each with --record, one after the other under a lock), both revisions' hand-off views and their read-back, the own checks on revisions A and B, the XOR against revision A and its bad case, in 3 h 48 min at 8 threads, three jobs at a time, on this project's design machine. The three configurations were then run with `--release`. Revision A came out as route-4's, to the last digit of runs/signoff.csv. The figures below are full-3's unless a row says otherwise.
+Runs full-4 (commit 97dc4ff) and full-5 (release 1.2, commit 53c653a) rebuilt revision A with full-3's figures to the last digit of runs/signoff.csv and of the own checks, and the respin with the same ECO reports but their run times; the tables keep full-3's runs and commits, which full-4 and full-5 repeated. full-3 ran `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 54676ce with an empty build folder: synthesis of both revisions, revision A's flow to GDS, the two ECO routes on revision A's routed database, the respin's GDS, the three sign-off configurations (each with --record, one after the other under a lock), both revisions' hand-off views and their read-back, the own checks on revisions A and B, the XOR against revision A and its bad case, in 3 h 48 min at 8 threads, three jobs at a time, on this project's design machine. The three configurations were then run with `--release`. Revision A came out as route-4's, to the last digit of runs/signoff.csv. The figures below are full-3's unless a row says otherwise.
 
 ### Revision A targets
 
@@ -65,7 +67,7 @@ The RTL was frozen at commit 80b8a35. Since then it has changed once, at commit 
 
 ## Tools
 
-The project needs the tools installed on the design machine: `signoff` (the sign-off command, which judges every result here), Yosys with its built-in slang reader, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and flock (util-linux, for `make signoff SIGNOFF_ARGS=--record`), with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only SIGNOFF PASS from `signoff` counts as signed off. runs/signoff.csv is written by `signoff run --record` (run full-3, in all three configurations; full-4 wrote it again unchanged) and is committed as that command wrote it.
+The project needs the tools installed on the design machine: `signoff` (the sign-off command, which judges every result here), Yosys with its built-in slang reader, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and flock (util-linux, for `make signoff SIGNOFF_ARGS=--record`), with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only SIGNOFF PASS from `signoff` counts as signed off. runs/signoff.csv is written by `signoff run --record` (run full-3, in all three configurations; full-4 and full-5 wrote it again unchanged) and is committed as that command wrote it.
 
 ## Test
 
@@ -75,7 +77,7 @@ The test command is
 
 which installs what it needs and runs `make ci`. That runs two sequences side by side. One is the function checks: the bench, coverage and mutants on the RTL through `signoff run signoff/norris_dpda.toml --only lock,design,bench,coverage,mutants` (4 jobs), the four-state reset check, and the bad cases of it, of the cells check, of the floorplan check and of the respin's register renaming, which must fail. The other is the flow to placement at 8 threads (synthesis, floorplan, global placement, spare cells, scan stitch and detailed placement), the floorplan check and `signoff run --early` on the placed database.
 
-From a clean checkout the CI run took 22 minutes at commit 97dc4ff, beside the flow of full-4, 22 minutes at commit 54676ce, run at a lower priority beside the flow of full-3, 20 minutes at commit d835b92, beside a sign-off run, and 20 minutes at commit 18e4ace, beside the flow of full-2 at a lower priority, 33 minutes at commit 837d9e5, on a machine shared with two sign-off runs, 32 minutes at commit 047efbe, shared with one, and 27.5 minutes at commit bd5fcce, shared with a detailed route. One after the other it had taken 43 minutes (commit d0ec0ad, shared) and 31 minutes (commit afead2e, alone). The aim is 20 minutes. The mutants take about 10 minutes of the function checks, and most of the flow's time is timing-driven global placement.
+From a clean checkout the CI run took 21 minutes at commit 53c653a, 22 minutes at commit 97dc4ff, beside the flow of full-4, 22 minutes at commit 54676ce, run at a lower priority beside the flow of full-3, 20 minutes at commit d835b92, beside a sign-off run, and 20 minutes at commit 18e4ace, beside the flow of full-2 at a lower priority, 33 minutes at commit 837d9e5, on a machine shared with two sign-off runs, 32 minutes at commit 047efbe, shared with one, and 27.5 minutes at commit bd5fcce, shared with a detailed route. One after the other it had taken 43 minutes (commit d0ec0ad, shared) and 31 minutes (commit afead2e, alone). The aim is 20 minutes. The mutants take about 10 minutes of the function checks, and most of the flow's time is timing-driven global placement.
 
 ## Flow and sign-off
 
@@ -119,7 +121,8 @@ The figures are the sign-off command's and the respin reports' of run full-3 (th
 
 - The timing models relate the AXI4-Lite, irq and rst_cfg_n arcs to clk_core, since the model writer takes only clocks on ports; a chip-level run on the models needs a multicycle of 2 on those ports (integration notes, Hand-off views).
 - Hold at FF has 0.7 ps to spare (full-3, as route-4b). The repair stage repairs with a 5 ps margin and then routes every net again, which takes a few ps back.
-- Mutants: the bar (85% of the full draw, 26 of 30) is met with little room, and no bench check can widen it. In full-4 revision A caught 27 of 30 drawn and 18 of 20 of the control draw, the flag and revision B 26 of 30 and 18 of 20 each. The record Norris-DPDA surviving mutants answers every survivor: none of the default draw's survivors can change an output under what the interface allows (mutant 18 could, through a core reset shorter than the interface's minimum), so 28 of 30 is out of reach of any test at the ports. Mutant 1 is proved equivalent in revision A by a first proof step that took 11.0 to 29.8 s of wall time in the kept runs (the longest in full-4's `--release` run, which shared the machine with two other runs, so its CPU time was less), against the command's fixed 20 CPU seconds, which `patience` does not scale; on a busier machine it stays a survivor and revision A sits at 26 of 30, as in the CI run of commit 19bec4c. In the respin configurations its proof never ends within the limit, so they sit at the bar in every run, and one more undecided mutant would fail them. Seed 2's mutant 27 shows at the ports but within what the interface allows: the interface sets no bound on how long a read offered beside a stream of writes may wait.
+- Mutants: the bar (85% of the full draw, 26 of 30) is met with no room, and no bench check can widen it. In full-5, the release run, each configuration caught 26 of 30 drawn and 18 of 20 of the control draw in its recording run; revision A caught 27 of 30 in its `--release` run. The record Norris-DPDA surviving mutants answers every survivor: none of the default draw's survivors can change an output under what the interface allows (mutant 18 could, through a core reset shorter than the interface's minimum), so 28 of 30 is out of reach of any test at the ports. Mutant 1 is proved equivalent in revision A by a first proof step that took 9.9 to 29.8 s of wall time in the kept runs that decided it, against the command's fixed 20 CPU seconds, which `patience` does not scale; in full-5's recording run, with the make's ECO route beside it, the proof ended undecided and revision A sat at 26 of 30, as in the CI run of commit 19bec4c. In the respin configurations its proof never ends within the limit, so they sit at the bar in every run. One more undecided mutant in any configuration fails the sign-off; `make signoff` runs the ECO routes beside revision A's sign-off run, which is the busiest part of the make. Seed 2's mutant 27 shows at the ports but within what the interface allows: the interface sets no bound on how long a read offered beside a stream of writes may wait.
+- The bench's runs take 28.4 s together alone on the machine (revision A, eleven runs; 32.5 s for the flag's twelve), but 40.1 to 47.8 s of wall time in the make's recording runs, over the guide of 40 s in the sign-off command's help (function); the command passed the bench in every run (full-5).
 - The trunk is routed mostly on M4 and M5 (the plan, Clock tree), while its estimate in the tree stage assumes M6 and M7; OpenROAD offers no layer range for single nets. The routed tree meets its limits.
 - The rtl check's comparison of RTL and final netlist rests on 20,000 random cycles for 16 of its compare points (lane multiplier rows), not on a proof; equiv, which compares the final netlist with the synthesised one, passes in full in all three configurations.
 - If the respin's report step fails, its routed database stays as build/norris_dpda/eco_flag.routed.odb (or eco_skip), but the next call routes again from the start; no run has yet exercised that path.
