@@ -205,38 +205,35 @@ check-clock-bad: $(BUILD_DIR)/placed.odb
 
 # SIGN-OFF
 # Revision A, revision A with the overflow flag, and revision B each go through the sign-off command with their
-# own configuration. The project's own checks run on revision A and on revision B, whatever the command said,
-# and each own check's miss is open only under its key in signoff/pending. Three jobs: the respin's synthesis
-# runs beside revision A's flow, revision A's sign-off beside the first ECO route, and the flag's beside the
-# second, so that the second ECO route starts as soon as the first ends (peak memory about 40 GB). Each
-# revision's hand-off views are written beside its sign-off run and read back in a second tool. With
-# SIGNOFF_ARGS=--record the three runs write their figures to runs/signoff.csv, so each then holds a lock for its
-# whole run and they run one after the other, while the builds go on beside them.
+# own configuration. The project's own checks and the hand-off views run on revision A and on revision B, whatever
+# the command said, and each own check's miss is open only under its key in signoff/pending. With
+# SIGNOFF_ARGS=--record each run writes its figures to runs/signoff.csv.
+#
+# Two streams share the machine's 15 cores. The sign-off runs take 7 of them, one run at a time under a lock: A,
+# then the flag, then B as their layouts come. The ECO routes take the other 8 (NUM_CORES), and once the second
+# has ended the same 8 go to each revision's views, own checks and read-back, revision A's first. Nothing else
+# runs beside a sign-off run, whose mutant proofs have a CPU-time limit and came out undecided on a full machine.
+# The order is set by the order-only prerequisites that this target passes in, so that each target still runs
+# alone. The lock keeps sign-off runs started by hand apart.
 OWN_CHECKS = scan_shift:check-scan xprop:check-xprop cells:check-cells clock_tree:check-clock
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
-SIGNOFF_RUN = $(if $(findstring --record,$(SIGNOFF_ARGS)),flock $(BUILD_DIR)/record.lock) signoff run
+SIGNOFF_JOBS = 7
+SIGNOFF_RUN = flock $(BUILD_DIR)/signoff.lock signoff run -j $(SIGNOFF_JOBS)
 
 signoff:
-	$(MAKE) -j 3 --output-sync=target $(KEEP_OLD) signoff-reva signoff-flag signoff-revb
+	$(MAKE) -j 3 --output-sync=target $(KEEP_OLD) AFTER_FLAG=signoff-reva AFTER_REVB=signoff-flag \
+	    AFTER_CHECKS_A=$(BUILD_DIR)/eco_skip.odb AFTER_CHECKS_B=checks-reva \
+	    signoff-reva signoff-flag signoff-revb checks-reva checks-revb
 
-# The sign-off command and the own checks run side by side; the command's output follows theirs.
 signoff-reva: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOGS)
-	@status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_ARGS) \
-	    > $(LOGS)/signoff.log 2>&1 & command=$$!; \
-	$(MAKE) $(KEEP_OLD) views VIEWS_JOBS=3 || status=1; \
-	CLOCK_CHECK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_SLOW=$(BUILD_DIR)/views/$(DESIGN)_SS.spef \
-	    CLOCK_SPEF_FAST=$(BUILD_DIR)/views/$(DESIGN)_FF.spef CLOCK_SPEF_TYPICAL=$(BUILD_DIR)/views/$(DESIGN)_TT.spef \
-	    OLD_FILES="$(OLD_FILES)" python3 scripts/own_checks.py $(BUILD_DIR)/own_checks $(OWN_CHECKS) || status=1; \
-	$(MAKE) $(KEEP_OLD) check-views || status=1; \
-	wait $$command || status=1; \
-	cat $(LOGS)/signoff.log; \
-	exit $$status
+	    > $(LOGS)/signoff.log 2>&1 || { cat $(LOGS)/signoff.log; exit 1; }
+	@cat $(LOGS)/signoff.log
 
 # Revision A with change 2 alone, and its XOR against revision A.
 signoff-flag: $(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/synth_flag/synth.v \
-    $(BUILD_DIR)/final.gds
+    $(BUILD_DIR)/final.gds | $(AFTER_FLAG)
 	@mkdir -p $(LOGS)
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_flag.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_flag $(SIGNOFF_ARGS) \
@@ -245,8 +242,29 @@ signoff-flag: $(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/s
 	cat $(LOGS)/signoff_flag.log; \
 	exit $$status
 
-# Revision B: the sign-off command beside the own checks on its database, RTL and extracted views, then the
-# XOR against revision A and the XOR's bad case.
+# Revision B, then the XOR against revision A and the XOR's bad case.
+signoff-revb: $(BUILD_DIR)/eco_skip.odb $(BUILD_DIR)/eco_skip.gds $(BUILD_DIR)/synth_revb/synth.v \
+    $(BUILD_DIR)/rtl_revb/design.json $(BUILD_DIR)/final.gds | $(AFTER_REVB)
+	@mkdir -p $(LOGS)
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_revb.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_revb $(SIGNOFF_ARGS) \
+	    > $(LOGS)/signoff_revb.log 2>&1 || status=1; \
+	$(MAKE) $(KEEP_OLD) check-xor XOR_LOG=$(LOGS)/check_xor_revb.log || status=1; \
+	$(MAKE) $(KEEP_OLD) check-xor-bad || status=1; \
+	cat $(LOGS)/signoff_revb.log; \
+	exit $$status
+
+# Each revision's views, own checks and read-back, in the ECO routes' cores once the second route has ended.
+checks-reva: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds | $(AFTER_CHECKS_A)
+	@mkdir -p $(LOGS)
+	@status=0; \
+	$(MAKE) $(KEEP_OLD) views VIEWS_JOBS=3 || status=1; \
+	CLOCK_CHECK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_SLOW=$(BUILD_DIR)/views/$(DESIGN)_SS.spef \
+	    CLOCK_SPEF_FAST=$(BUILD_DIR)/views/$(DESIGN)_FF.spef CLOCK_SPEF_TYPICAL=$(BUILD_DIR)/views/$(DESIGN)_TT.spef \
+	    OLD_FILES="$(OLD_FILES)" python3 scripts/own_checks.py $(BUILD_DIR)/own_checks $(OWN_CHECKS) || status=1; \
+	$(MAKE) $(KEEP_OLD) check-views || status=1; \
+	exit $$status
+
 REVB_VIEW_DIR = $(BUILD_DIR)/views_revb
 REVB_CHECKS_ENV = SCAN_DB=$(BUILD_DIR)/eco_skip.odb CELLS_DB=$(BUILD_DIR)/eco_skip.odb \
     XPROP_DESIGN=$(BUILD_DIR)/rtl_revb/design.json CHECKS=$(BUILD_DIR)/checks_revb LOGS=$(BUILD_DIR)/logs/revb \
@@ -254,22 +272,15 @@ REVB_CHECKS_ENV = SCAN_DB=$(BUILD_DIR)/eco_skip.odb CELLS_DB=$(BUILD_DIR)/eco_sk
     CLOCK_SPEF_SLOW=$(REVB_VIEW_DIR)/$(DESIGN)_SS.spef CLOCK_SPEF_FAST=$(REVB_VIEW_DIR)/$(DESIGN)_FF.spef \
     CLOCK_SPEF_TYPICAL=$(REVB_VIEW_DIR)/$(DESIGN)_TT.spef
 
-signoff-revb: $(BUILD_DIR)/eco_skip.odb $(BUILD_DIR)/eco_skip.gds $(BUILD_DIR)/synth_revb/synth.v \
-    $(BUILD_DIR)/rtl_revb/design.json $(BUILD_DIR)/final.gds
+checks-revb: $(BUILD_DIR)/eco_skip.odb $(BUILD_DIR)/eco_skip.gds $(BUILD_DIR)/rtl_revb/design.json | $(AFTER_CHECKS_B)
 	@mkdir -p $(LOGS)/revb
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_revb.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_revb $(SIGNOFF_ARGS) \
-	    > $(LOGS)/signoff_revb.log 2>&1 & command=$$!; \
 	$(MAKE) $(KEEP_OLD) views-revb VIEWS_JOBS=3 || status=1; \
 	$(REVB_CHECKS_ENV) OLD_FILES="$(OLD_FILES)" python3 scripts/own_checks.py $(BUILD_DIR)/own_checks_revb $(OWN_CHECKS) || status=1; \
 	$(MAKE) $(KEEP_OLD) check-views-revb || status=1; \
-	wait $$command || status=1; \
-	$(MAKE) $(KEEP_OLD) check-xor XOR_LOG=$(LOGS)/check_xor_revb.log || status=1; \
-	$(MAKE) $(KEEP_OLD) check-xor-bad || status=1; \
-	cat $(LOGS)/signoff_revb.log; \
 	exit $$status
 
-.PHONY: signoff-reva signoff-flag signoff-revb
+.PHONY: signoff-reva signoff-flag signoff-revb checks-reva checks-revb
 
 early: $(CHECK_DB)
 	signoff run signoff/$(DESIGN).toml --early $(CHECK_DB) --out build/signoff-early
@@ -299,6 +310,43 @@ picture-routed: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 \
 	    --out build/signoff-function
+
+# BENCH SEEDS
+# Every bench run of the three configurations at bench seeds 1 to 8, at the committed clk_core period and at the
+# 1.2 GHz grade's. The sign-off command builds each bench at the committed period, and scripts/bench_seeds.py runs
+# it again with +seed and +period_ns. The bad case adds a run of an unknown test, which must fail.
+BENCH_SEEDS = 1 2 3 4 5 6 7 8
+BENCH_PERIODS = 0.941176 0.833333
+BENCH_SEEDS_OUT = build/bench-seeds
+
+bench-seeds: $(BUILD_DIR)/rtl_flag/design.json $(BUILD_DIR)/rtl_revb/design.json
+	@mkdir -p $(BENCH_SEEDS_OUT)
+	@status=0; \
+	for config in $(DESIGN) $(DESIGN)_flag $(DESIGN)_revb; do \
+	    case $$config in \
+	        *_flag) design=$(BUILD_DIR)/rtl_flag/design.json ;; \
+	        *_revb) design=$(BUILD_DIR)/rtl_revb/design.json ;; \
+	        *) design=design.json ;; \
+	    esac; \
+	    signoff run signoff/$$config.toml -D build=$(BUILD_DIR) --only design,bench -j 4 \
+	        --out $(BENCH_SEEDS_OUT)/$$config/signoff > $(BENCH_SEEDS_OUT)/$$config-build.log 2>&1 || status=1; \
+	    tail -1 $(BENCH_SEEDS_OUT)/$$config-build.log; \
+	    python3 scripts/bench_seeds.py --bench $(BENCH_SEEDS_OUT)/$$config/signoff/bench/obj/bench \
+	        --design $$design --out $(BENCH_SEEDS_OUT)/$$config/runs \
+	        --seeds "$(BENCH_SEEDS)" --periods "$(BENCH_PERIODS)" --jobs 4 > $(BENCH_SEEDS_OUT)/$$config.txt || status=1; \
+	    grep -v "^bench_seeds: pass" $(BENCH_SEEDS_OUT)/$$config.txt | sed "s/^/$$config: /"; \
+	done; \
+	exit $$status
+
+bench-seeds-bad:
+	@mkdir -p $(BENCH_SEEDS_OUT)
+	signoff run signoff/$(DESIGN).toml --only design,bench -j 4 --out $(BENCH_SEEDS_OUT)/bad/signoff > /dev/null
+	@python3 scripts/bench_seeds.py --bench $(BENCH_SEEDS_OUT)/bad/signoff/bench/obj/bench --design design.json \
+	    --out $(BENCH_SEEDS_OUT)/bad/runs --seeds 1 --periods 0.941176 --extra +test=unknown \
+	    > $(BENCH_SEEDS_OUT)/bad.txt 2>&1 && { echo "bench-seeds-bad: an unknown test passed"; exit 1; }; \
+	grep "^bench_seeds: FAIL test=unknown,seed=1,period=0.941176: BENCH FAIL: unknown test unknown" $(BENCH_SEEDS_OUT)/bad.txt
+
+.PHONY: bench-seeds bench-seeds-bad
 
 # The function checks (4 jobs) and the flow to placement (8 threads) run side by side.
 ci:

@@ -149,6 +149,7 @@ AXI4-Lite protocol
 - The slave takes one write and one read at a time. It accepts a write when AWVALID and WVALID are both high, asserting AWREADY and WREADY together for one cycle, and answers on B. It accepts a read with ARREADY and answers on R. VALID is held until READY, and the response does not change while it waits.
 - A read of a register answers within 4 clk_cfg cycles of ARREADY. A RESULT access goes to the core clock and answers within 16 clk_cfg cycles.
 - A read and a write that are in flight together are served in an order that the slave chooses. Where they name the same address, the order is free, and the read returns either the old or the new value.
+- Neither kind of transfer can hold off the other. An offered read waits for at most one write that the slave decides to accept after it sees the read, however often writes are offered beside it, and an offered write waits for at most one read in the same way. A write counts as offered when AWVALID and WVALID are both high.
 - The slave accepts a new transfer in the cycle after the previous response's handshake.
 
 Outcomes where requests meet

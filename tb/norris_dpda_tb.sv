@@ -315,8 +315,10 @@ module norris_dpda_tb;
   // Called just after a clk_cfg edge. The value of a READY or VALID read
   // there holds until the next edge, where the handshake then happens.
 
+  longint write_offer_edge;
   longint write_accept_edge;
   longint write_response_edge;
+  longint read_offer_edge;
   longint read_accept_edge;
   longint read_response_edge;
   longint write_accept_smp_edges;
@@ -341,6 +343,7 @@ module norris_dpda_tb;
     s_axi_wstrb = 4'(random32());
     s_axi_awvalid = 1'b1;
     s_axi_wvalid = 1'b1;
+    write_offer_edge = cfg_edges;
     waited = 0;
     forever begin
       ready = s_axi_awready && s_axi_wready;
@@ -403,6 +406,7 @@ module norris_dpda_tb;
     s_axi_araddr = address;
     s_axi_arprot = 3'(random32());
     s_axi_arvalid = 1'b1;
+    read_offer_edge = cfg_edges;
     waited = 0;
     forever begin
       ready = s_axi_arready;
@@ -1160,6 +1164,101 @@ module norris_dpda_tb;
 
   // TEST: REGISTERS
 
+  // The stream holds its VALID and READY high, so that its next transfer is
+  // offered in the cycle of each response and meets the waiting transfer there.
+  // Each of three transfers offered in turn may wait for one transfer of the
+  // stream that the slave decided after the offer, and no more. The stream
+  // stops only at a handshake, since a VALID is never withdrawn.
+  task automatic transfer_beside_stream(input bit read_waits);
+    longint stream_accepts [$];
+    longint offer_edge;
+    longint accept_edge;
+    bit prompt_before;
+    bit served;
+    bit accepted;
+    bit answered;
+    bit stopped;
+    int ahead;
+    int waited;
+    logic [1:0] resp;
+    logic [31:0] data;
+    string kind;
+
+    kind = read_waits ? "read" : "write";
+    prompt_before = prompt_responses;
+    prompt_responses = 1;
+    served = 0;
+    fork
+      begin
+        if (read_waits) begin
+          s_axi_awaddr = ADDR_TERM + 12'd32;
+          s_axi_wdata = shadow_term[8];
+          s_axi_wstrb = 4'hF;
+          s_axi_awprot = 3'h0;
+          s_axi_bready = 1'b1;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+        end else begin
+          s_axi_araddr = ADDR_TERM + 12'd36;
+          s_axi_arprot = 3'h0;
+          s_axi_rready = 1'b1;
+          s_axi_arvalid = 1'b1;
+        end
+        stopped = 0;
+        while (!stopped) begin
+          accepted = read_waits ? s_axi_awready : s_axi_arready;
+          answered = read_waits ? s_axi_bvalid : s_axi_rvalid;
+          resp = read_waits ? s_axi_bresp : s_axi_rresp;
+          data = s_axi_rdata;
+          tick();
+          if (accepted) stream_accepts.push_back(cfg_edges);
+          if (answered && (resp != 2'(OKAY) || (!read_waits && data != shadow_term[9])))
+            fail($sformatf("stream beside a %s answered %0d with %08h", kind, resp, data));
+          if (accepted && served) begin
+            if (read_waits) {s_axi_awvalid, s_axi_wvalid} = 2'b00;
+            else s_axi_arvalid = 1'b0;
+            stopped = 1;
+          end
+        end
+
+        // the last transfer's response
+        waited = 0;
+        while (!(read_waits ? s_axi_bvalid : s_axi_rvalid) && waited < ACCEPT_LIMIT) begin
+          tick();
+          waited++;
+        end
+        tick();
+        if (waited >= ACCEPT_LIMIT) fail($sformatf("no response to the stream beside a %s", kind));
+        if (read_waits) s_axi_bready = 1'b0;
+        else s_axi_rready = 1'b0;
+      end
+      begin
+        ticks(2);
+        for (int n = 0; n < 3; n++) begin
+          if (read_waits) begin
+            read_expect(ADDR_TERM + 12'd40, shadow_term[10], OKAY);
+            offer_edge = read_offer_edge;
+            accept_edge = read_accept_edge;
+          end else begin
+            write_term(11, shadow_term[11]);
+            offer_edge = write_offer_edge;
+            accept_edge = write_accept_edge;
+          end
+
+          // a stream transfer accepted at edge E was decided at edge E - 1
+          ahead = 0;
+          foreach (stream_accepts[i])
+            if (stream_accepts[i] >= offer_edge + 2 && stream_accepts[i] < accept_edge) ahead++;
+          if (ahead > 1)
+            fail($sformatf("%s %0d beside a stream waited for %0d transfers of the stream", kind, n, ahead));
+        end
+        served = 1;
+      end
+    join
+    if (stream_accepts.size() < 3) fail($sformatf("stream beside the %ss too short", kind));
+    prompt_responses = prompt_before;
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] status;
@@ -1331,6 +1430,11 @@ module norris_dpda_tb;
     shadow_coef[1] = 32'h0000_7FFF;
     check_registers("after overlapped transfers");
 
+    // a read beside a stream of writes, and a write beside a stream of reads
+    transfer_beside_stream(1);
+    transfer_beside_stream(0);
+    check_registers("after transfers beside a stream");
+
     // back-to-back transfers: a new transfer is taken right after a response
     for (int n = 0; n < 6; n++) begin
       previous = write_response_edge;
@@ -1428,7 +1532,9 @@ module norris_dpda_tb;
   // low, late enough that the register file sees it through its
   // synchronizers. The slave may serve one transfer at a time, so they go in
   // turn. A RESULT read taken by the first clk_cfg edge after the core reset
-  // pin rises still meets the reset.
+  // pin rises still meets the reset. The START can wait for the STATUS read
+  // and its response, up to 6 clk_cfg cycles, so the pulses beside this task
+  // are twice the minimum to keep it inside the reset.
   task automatic access_during_reset(input longint fall_edge, input int settle, input bit core,
                                      input string where);
     int start_response;
@@ -1453,7 +1559,10 @@ module norris_dpda_tb;
     if (write_accept_edge > fall_edge + settle + 6)
       fail($sformatf("%s: START during the reset accepted %0d cycles after the pin fell", where,
                      write_accept_edge - fall_edge));
-    if (start_response != SLVERR) fail($sformatf("%s: START during the reset answered %0d", where, start_response));
+    if (start_response != SLVERR)
+      fail($sformatf("%s: START during the reset answered %0d, accepted %0d clk_cfg cycles after the pin fell (rose at %0d)",
+                     where, start_response, write_accept_edge - fall_edge,
+                     (core ? core_reset_rise_cfg : smp_reset_rise_cfg) - fall_edge));
     axi_read(result_address(2, 0), data, read_response);
     if (core) begin
       wait (rst_core_n);
@@ -1600,7 +1709,7 @@ module norris_dpda_tb;
     play_after_arming();
     wait_samples(300);
     fork
-      pulse_core_reset();
+      pulse_core_reset(32.0);
       access_during_reset(cfg_edges, 5, 1, "core reset in a capture");
     join
     stop_stream();
@@ -1625,7 +1734,7 @@ module norris_dpda_tb;
       wait_stream_end();
       wait_past_last_sample(phase == 0 ? MID_BUILD : MID_SWEEPS);
       fork
-        pulse_core_reset();
+        pulse_core_reset(32.0);
         access_during_reset(cfg_edges, 5, 1, where);
       join
       forget_store();
@@ -1810,7 +1919,7 @@ module norris_dpda_tb;
     play_after_arming();
     wait_samples(300);
     fork
-      pulse_smp_reset();
+      pulse_smp_reset(16.0);
       access_during_reset(cfg_edges, 7, 0, "sampling reset in a capture");
     join
     stop_stream();
@@ -1826,12 +1935,12 @@ module norris_dpda_tb;
     wait_stream_end();
     wait_past_last_sample(MID_BUILD);
     fork
-      pulse_smp_reset();
+      pulse_smp_reset(16.0);
       access_during_reset(cfg_edges, 7, 0, "sampling reset in the build");
     join
     wait_past_last_sample(MID_SWEEPS);
     fork
-      pulse_smp_reset();
+      pulse_smp_reset(16.0);
       access_during_reset(cfg_edges, 7, 0, "sampling reset in the sweeps");
     join
     ticks(8);
@@ -1885,7 +1994,11 @@ module norris_dpda_tb;
 
     for (int n = 0; n < 4; n++) begin
       int delay;
+      int reset_sample;
       bit accumulate;
+      bit in_stream;
+      longint unsigned resume_state;
+      string place;
       string where;
       where = $sformatf("resets %0d from a random state", masks[n]);
 
@@ -1896,25 +2009,37 @@ module norris_dpda_tb;
       write_irq_enable(1'(random32()));
       clear_done();
       start_capture(accumulate);
+
+      // Every run resets twice in the stream and twice after it, each mask in
+      // both places over two seeds. The traffic's draws depend on the clock
+      // periods, so the run's own draws are taken before it and go on after it.
+      in_stream = (n + seed) % 2 == 0;
+      reset_sample = random_range(0, 1000);
       delay = random_range(0, 12000);
+      resume_state = random_state;
       traffic_on = 1;
       fork
         random_traffic();
         begin
           play_after_arming();
-          if (random_range(0, 3) == 0) begin
-            wait_samples(random_range(0, 1000));
+          if (in_stream) begin
+            wait_samples(reset_sample < capture_last_index ? reset_sample : capture_last_index);
           end else begin
             wait_stream_end();
             wait_past_last_sample(delay);
           end
-          note($sformatf("%s: reset at sample %0d, %0d cycles after the last", where, play_index,
+          if (in_stream) place = "in the stream";
+          else place = "after the stream";
+          note($sformatf("%s: reset %s at sample %0d, %0d cycles after the last", where, place, play_index,
                          play_last_seen ? core_edges - play_last_core_edges : 0));
           pulse_resets(masks[n]);
           traffic_on = 0;
         end
       join
-      stop_stream();
+
+      // The source of the samples does not see the block's resets and plays on.
+      wait_stream_end();
+      random_state = resume_state;
       ticks(8);
 
       // outcome: a capture that finished must be right
@@ -1927,9 +2052,11 @@ module norris_dpda_tb;
       end
       if (status & STATUS_BUSY) fail($sformatf("%s: BUSY does not fall", where));
       if (status & STATUS_DONE) begin
+        note($sformatf("%s: capture done", where));
         expect_capture(0, accumulate);
         check_store(where, 1);
       end else begin
+        note($sformatf("%s: capture abandoned", where));
         forget_store();
         load_case(names[n + 1], 0);
         write_case_table();
