@@ -209,52 +209,48 @@ check-clock-bad: $(BUILD_DIR)/placed.odb
 # the command said, and each own check's miss is open only under its key in signoff/pending. With
 # SIGNOFF_ARGS=--record each run writes its figures to runs/signoff.csv.
 #
-# Two streams share the machine's 15 cores. The sign-off runs take 7 of them, one run at a time under a lock: A,
-# then the flag, then B as their layouts come. The ECO routes take the other 8 (NUM_CORES), and once the second
-# has ended the same 8 go to each revision's views, own checks and read-back, revision A's first. Nothing else
-# runs beside a sign-off run, whose mutant proofs have a CPU-time limit and came out undecided on a full machine.
-# The order is set by the order-only prerequisites that this target passes in, so that each target still runs
-# alone. The lock keeps sign-off runs started by hand apart.
+# make signoff keeps what runs side by side within the machine's 15 cores, in two streams. The sign-off runs
+# go one at a time, A, the flag, then B, each under a lock. The ECO routes take 8 threads (NUM_CORES) beside the
+# first two runs, which take 7 cores each. Once the second route has ended its 8 cores take each revision's
+# views, own checks and read-back, then the XORs, at most 4 processes, and B's run takes 11. A sign-off run
+# keeps every core it is given busy, and its mutant proofs have a limit of 20 CPU seconds that came out undecided
+# on an oversubscribed machine. The order comes from the order-only prerequisites that make signoff passes in,
+# so each target still runs alone, and the lock keeps sign-off runs started by hand apart.
 OWN_CHECKS = scan_shift:check-scan xprop:check-xprop cells:check-cells clock_tree:check-clock
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
-SIGNOFF_JOBS = 7
-SIGNOFF_RUN = flock $(BUILD_DIR)/signoff.lock signoff run -j $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_reva = 7
+SIGNOFF_JOBS_flag = 7
+SIGNOFF_JOBS_revb = 11
+SIGNOFF_RUN = flock $(BUILD_DIR)/signoff.lock signoff run
 
 signoff:
 	$(MAKE) -j 3 --output-sync=target $(KEEP_OLD) AFTER_FLAG=signoff-reva AFTER_REVB=signoff-flag \
-	    AFTER_CHECKS_A=$(BUILD_DIR)/eco_skip.odb AFTER_CHECKS_B=checks-reva \
-	    signoff-reva signoff-flag signoff-revb checks-reva checks-revb
+	    AFTER_CHECKS_A=$(BUILD_DIR)/eco_skip.odb AFTER_CHECKS_B=checks-reva AFTER_XOR=checks-revb \
+	    signoff-reva signoff-flag signoff-revb checks-reva checks-revb xor-flag xor-revb
 
 signoff-reva: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOGS)
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_ARGS) \
-	    > $(LOGS)/signoff.log 2>&1 || { cat $(LOGS)/signoff.log; exit 1; }
+	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS_reva) signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN) \
+	    $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || { cat $(LOGS)/signoff.log; exit 1; }
 	@cat $(LOGS)/signoff.log
 
-# Revision A with change 2 alone, and its XOR against revision A.
-signoff-flag: $(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/synth_flag/synth.v \
-    $(BUILD_DIR)/final.gds | $(AFTER_FLAG)
+# Revision A with change 2 alone.
+signoff-flag: $(BUILD_DIR)/eco_flag.odb $(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/synth_flag/synth.v | $(AFTER_FLAG)
 	@mkdir -p $(LOGS)
-	@status=0; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_flag.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_flag $(SIGNOFF_ARGS) \
-	    > $(LOGS)/signoff_flag.log 2>&1 || status=1; \
-	$(MAKE) $(KEEP_OLD) check-xor REVB=$(BUILD_DIR)/eco_flag.gds XOR_LOG=$(LOGS)/check_xor_flag.log || status=1; \
-	cat $(LOGS)/signoff_flag.log; \
-	exit $$status
+	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS_flag) signoff/$(DESIGN)_flag.toml -D build=$(BUILD_DIR) \
+	    --out $(SIGNOFF_OUT)/$(DESIGN)_flag $(SIGNOFF_ARGS) > $(LOGS)/signoff_flag.log 2>&1 \
+	    || { cat $(LOGS)/signoff_flag.log; exit 1; }
+	@cat $(LOGS)/signoff_flag.log
 
-# Revision B, then the XOR against revision A and the XOR's bad case.
 signoff-revb: $(BUILD_DIR)/eco_skip.odb $(BUILD_DIR)/eco_skip.gds $(BUILD_DIR)/synth_revb/synth.v \
-    $(BUILD_DIR)/rtl_revb/design.json $(BUILD_DIR)/final.gds | $(AFTER_REVB)
+    $(BUILD_DIR)/rtl_revb/design.json | $(AFTER_REVB)
 	@mkdir -p $(LOGS)
-	@status=0; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_revb.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN)_revb $(SIGNOFF_ARGS) \
-	    > $(LOGS)/signoff_revb.log 2>&1 || status=1; \
-	$(MAKE) $(KEEP_OLD) check-xor XOR_LOG=$(LOGS)/check_xor_revb.log || status=1; \
-	$(MAKE) $(KEEP_OLD) check-xor-bad || status=1; \
-	cat $(LOGS)/signoff_revb.log; \
-	exit $$status
+	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS_revb) signoff/$(DESIGN)_revb.toml -D build=$(BUILD_DIR) \
+	    --out $(SIGNOFF_OUT)/$(DESIGN)_revb $(SIGNOFF_ARGS) > $(LOGS)/signoff_revb.log 2>&1 \
+	    || { cat $(LOGS)/signoff_revb.log; exit 1; }
+	@cat $(LOGS)/signoff_revb.log
 
-# Each revision's views, own checks and read-back, in the ECO routes' cores once the second route has ended.
+# Each revision's views, own checks and read-back.
 checks-reva: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds | $(AFTER_CHECKS_A)
 	@mkdir -p $(LOGS)
 	@status=0; \
@@ -280,7 +276,17 @@ checks-revb: $(BUILD_DIR)/eco_skip.odb $(BUILD_DIR)/eco_skip.gds $(BUILD_DIR)/rt
 	$(MAKE) $(KEEP_OLD) check-views-revb || status=1; \
 	exit $$status
 
-.PHONY: signoff-reva signoff-flag signoff-revb checks-reva checks-revb
+# Each respin GDS against revision A's, and the XOR's bad case.
+xor-flag: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco_flag.gds | $(AFTER_XOR)
+	$(MAKE) $(KEEP_OLD) check-xor REVB=$(BUILD_DIR)/eco_flag.gds XOR_LOG=$(LOGS)/check_xor_flag.log
+
+xor-revb: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco_skip.gds | $(AFTER_XOR)
+	@status=0; \
+	$(MAKE) $(KEEP_OLD) check-xor XOR_LOG=$(LOGS)/check_xor_revb.log || status=1; \
+	$(MAKE) $(KEEP_OLD) check-xor-bad || status=1; \
+	exit $$status
+
+.PHONY: signoff-reva signoff-flag signoff-revb checks-reva checks-revb xor-flag xor-revb
 
 early: $(CHECK_DB)
 	signoff run signoff/$(DESIGN).toml --early $(CHECK_DB) --out build/signoff-early
