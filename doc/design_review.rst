@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Nothing set the divider's phase. It could start in the other state, so that the chip's AXI master ran one clk_core cycle off (inputs with -150 ps, outputs with -55 ps). With no reset the divider stayed unknown in a four-state simulation, and a reset on it would stop clk_cfg or let it run at full rate.
      - serious
      - Input cfg_phase from the chip's clock generator drives the divider gate's enable through one register. clk_cfg runs through every reset and has the chip's phase.
-     - Every bench run drives cfg_phase as specified and checks that AXI and irq outputs change only after the chip's clk_cfg edges. Resets alone and together: ``test=reset_core``, ``test=reset_cfg``, ``test=reset_smp``, ``test=reset_random``. The four-state Icarus run is ``make check-xprop``: after the three resets with cfg_phase driven, no AXI, irq or scan output is unknown over 800 samples each, and seven AXI accesses are answered. It runs in CI on revision A and in ``make signoff`` on revisions A and B; it passed in run full-2 on both (16 items each), and its bad case (one reset removed) fails.
+     - Every bench run drives cfg_phase as specified and checks that AXI and irq outputs change only after the chip's clk_cfg edges. Resets alone and together: ``test=reset_core``, ``test=reset_cfg``, ``test=reset_smp``, ``test=reset_random``, which passes at bench seeds 1 to 8 at 0.941176 and 0.833333 ns with the stream playing on after each reset (the record Release 1.2.1, section Bench at two clk_core periods). The four-state Icarus run is ``make check-xprop``: after the three resets with cfg_phase driven, no AXI, irq or scan output is unknown over 800 samples each, and seven AXI accesses are answered. It runs in CI on revision A and in ``make signoff`` on revisions A and B; it passed in run full-2 on both (16 items each), and its bad case (one reset removed) fails.
    * - R2
      - Gating the channels' read registers during the build made the read-modify-write of term 1 merge into a stale word, so only slots 7 and 15 came out right.
      - serious
@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - With a core or sampling reset alone, a START got OKAY and no capture or done followed.
      - serious
      - The register file sees both resets and answers SLVERR to START and to RESULT accesses while the logic behind them is in reset.
-     - ``test=reset_core``, ``test=reset_smp``: each reset alone mid-capture, START and a RESULT read during the reset and in the first cycle after it.
+     - ``test=reset_core``, ``test=reset_smp``: each reset alone mid-capture, START and a RESULT read during the reset and in the first cycle after it. The pulses beside the START during a reset are twice the minimum, since the START can wait for a STATUS read and was taken after the pin rose at bench seeds 2 and 8 (the record Release 1.2.1, section Bench at two clk_core periods).
    * - R5
      - Qualifying the accumulator's restart or hand-off with the accumulate enable would, once the respin gates samples 0 to 5, add one sweep into the next.
      - serious

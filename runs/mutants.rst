@@ -18,13 +18,17 @@ full-4         97dc4ff   B              26 of 30             1, 15, 18, 23      
 full-5         53c653a   A              26 of 30             1, 15, 18, 22                      18 of 20 (1 eq.)
 full-5         53c653a   flag           26 of 30             1, 15, 18, 23                      18 of 20 (1 eq.)
 full-5         53c653a   B              26 of 30             1, 15, 18, 23                      18 of 20 (1 eq.)
+full-6         3b7cded   A              27 of 30 (1 eq.)     15, 18, 22                         18 of 20 (1 eq.)
+full-6         3b7cded   flag           26 of 30             1, 15, 18, 23                      18 of 20 (1 eq.)
+full-6         3b7cded   B              26 of 30             1, 15, 18, 23                      18 of 20 (1 eq.)
 probe-seed1    b9d5110   A, seed 1      28 of 30 (1 eq.)     1, 7                               20 of 20
 probe-seed2    b9d5110   A, seed 2      28 of 30             14, 27                             19 of 20 (94)
 probe-seed1b   b9d5110+  A, seed 1      29 of 30 (1 eq.)     7                                  20 of 20
 probe-seed2b   97dc4ff   A, seed 2      28 of 30             14, 27                             19 of 20 (94)
+probe-seed2c   6d23793   A, seed 2      29 of 30             14                                 19 of 20 (94)
 =============  ========  =============  ===================  =================================  ===================
 
-"eq." counts mutants proved equivalent and replaced; each respin configuration also sets one mutant aside (17, an address bit of a store macro inverted at every access), as revision A does. The control survivors of the default draw are 94 and 104 in all three configurations (93 is proved equivalent). full-3's, full-4's and full-5's rows are from their recording sign-off runs (``make signoff SIGNOFF_ARGS=--record``, clean clone); full-4 and full-5 have the registers run's staging check, and full-5 is release 1.2's run (commit 53c653a, whose build and sign-off inputs are commit 97dc4ff's). Their survivors are full-3's, except that mutant 1 survived in full-5's recording run of revision A, whose proof was still undecided at the limit (`Mutant 1`_); full-5's ``--release`` run of revision A proved it equivalent and caught 27 of 30. The probe runs are ``signoff run signoff/norris_dpda.toml --only mutants --seed N`` with a folder of their own, on the RTL and bench of the commit given: probe-seed1 and probe-seed2 on the bench of release 1.1, probe-seed1b and probe-seed2b on the bench with the staging check below (commit 97dc4ff; probe-seed1b ran on the work tree just before that commit, with the same bench, marked ``+``), which catches seed 1's mutant 1 and leaves the other probe survivors as they were. The release keeps the default draw; the probes show that the bench is not fitted to one draw.
+"eq." counts mutants proved equivalent and replaced; each respin configuration also sets one mutant aside (17, an address bit of a store macro inverted at every access), as revision A does. The control survivors of the default draw are 94 and 104 in all three configurations (93 is proved equivalent). full-3's, full-4's and full-5's rows are from their recording sign-off runs (``make signoff SIGNOFF_ARGS=--record``, clean clone); full-4 and full-5 have the registers run's staging check, and full-5 is release 1.2's run (commit 53c653a, whose build and sign-off inputs are commit 97dc4ff's). Their survivors are full-3's, except that mutant 1 survived in full-5's recording run of revision A, whose proof was still undecided at the limit (`Mutant 1`_); full-5's ``--release`` run of revision A proved it equivalent and caught 27 of 30. full-6 is release 1.2.1's run (commit 3b7cded), whose bench adds the read-wait check and the changes to the reset runs, and whose make keeps the jobs beside each sign-off run within the cores that the run leaves free; its survivors are full-3's. The probe runs are ``signoff run signoff/norris_dpda.toml --only mutants --seed N`` with a folder of their own, on the RTL and bench of the commit given: probe-seed1 and probe-seed2 on the bench of release 1.1, probe-seed1b and probe-seed2b on the bench with the staging check below (commit 97dc4ff; probe-seed1b ran on the work tree just before that commit, with the same bench, marked ``+``), which catches seed 1's mutant 1 and leaves the other probe survivors as they were, and probe-seed2c on the bench of release 1.2.1 (commit 6d23793), whose registers run checks the read wait (`Seed 2, mutant 27`_). The release keeps the default draw; the probes show that the bench is not fitted to one draw.
 
 Default draw
 ------------
@@ -75,7 +79,7 @@ Mutant 1
 
 The change: at the end of each sweep every lane's previous_valid becomes 1, not the lane's current_valid. The schedule holds 152 entries in 51 sweeps of three lanes, so only the last sweep has a lane without an entry (lane 2, entry 152, whose current_valid is 0); in every other sweep current_valid is 1 in all lanes and the mutant changes nothing. After the last sweep the Gram adder then also reads and writes entry 152 of the Gram store. Lane 2 had its accumulate enable at 0 for that whole sweep (lane_accumulate_enable takes next_valid) and its accumulator restarted at sample 0 (accumulate_first follows the sample index alone), so its held sum is 0 and the write puts back the old value of entry 152, or 0 with ACCUMULATE 0. Entry 152 is outside the results window, whose rows 0x40 to 0xD7 give entries 0 to 151 (result_select in dpda_regs.sv), and no other logic reads the Gram store. In the flag and revision B, the overflow taps of that add see an addend of 0, and an add of 0 cannot overflow, so OVERFLOW cannot change either. With the skip of revision B the lane's enable is also masked by sample_inside, which changes nothing here.
 
-The command's verdicts: revision A, equivalent in full-2's, full-3's and full-4's sign-off runs and in their ``--release`` runs; the first proof step decided it, in 11.0, 12.8, 19.2, 13.4, 19.4 and 29.8 s of wall time (from the proof's command file to its log, in that order), under a limit of 20 CPU seconds, so that the last, in a ``--release`` run that shared the machine with two other runs, used less CPU time than wall time. It was a survivor in the CI run of commit 19bec4c recorded in release 1.1 (26 of 30), so the step's time reaches the limit on a busier machine. It was a survivor again in full-5's recording run of revision A, the release run: the proof's command file was written at 05:15:43 and its log, empty, at 05:18:50 (187 s of wall time), while the same make ran the flag's ECO route (8 threads) beside the sign-off run, whose other checks also ran side by side (revision A's views and own checks had ended at 05:12), and the proof ended undecided at the limit. Revision A then stood at the bar, 26 of 30, and passed. In full-5's ``--release`` run of revision A, alone on the machine, the first step decided it in 9.9 s. Flag and revision B: survived in full-2, preview-1.1, full-3, full-4 and full-5; the first step did not decide it and the sequential proof's log is empty at the limit, except revision B in full-2, where it reached "No output failed in 7 frames" and its limit of 8 frames before the CPU limit.
+The command's verdicts: revision A, equivalent in full-2's, full-3's and full-4's sign-off runs and in their ``--release`` runs; the first proof step decided it, in 11.0, 12.8, 19.2, 13.4, 19.4 and 29.8 s of wall time (from the proof's command file to its log, in that order), under a limit of 20 CPU seconds, so that the last, in a ``--release`` run that shared the machine with two other runs, used less CPU time than wall time. It was a survivor in the CI run of commit 19bec4c recorded in release 1.1 (26 of 30), so the step's time reaches the limit on a busier machine. It was a survivor again in full-5's recording run of revision A, the release run: the proof's command file was written at 05:15:43 and its log, empty, at 05:18:50 (187 s of wall time), while the same make ran the flag's ECO route (8 threads) beside the sign-off run, whose other checks also ran side by side (revision A's views and own checks had ended at 05:12), and the proof ended undecided at the limit. Revision A then stood at the bar, 26 of 30, and passed. In full-5's ``--release`` run of revision A, alone on the machine, the first step decided it in 9.9 s. In full-6's recording run, at 7 cores beside the flag's 8-thread ECO route, the command proved it equivalent again; its proof's command file was written at 12:01:48 and its log at 12:03:28, an interval that includes any wait in the command's queue of jobs. Flag and revision B: survived in full-2, preview-1.1, full-3, full-4 and full-5; the first step did not decide it and the sequential proof's log is empty at the limit, except revision B in full-2, where it reached "No output failed in 7 frames" and its limit of 8 frames before the CPU limit.
 
 Mutant 15
 ~~~~~~~~~
@@ -132,7 +136,7 @@ Probe draws
      - 27
      - dpda_regs.sv:108
      - u_regs.write_ready inverted in 'write_last <= write_ready;', in the logic of u_regs.write_last
-     - shows at the ports within what the interface allows: `Seed 2, mutant 27`_
+     - caught by ``test=registers`` in probe-seed2c: `Seed 2, mutant 27`_
    * - 2
      - 94 (ctl.)
      - dpda_control.sv:114
@@ -154,7 +158,9 @@ The change: the capture's write clock gate is always open in the functional mode
 Seed 2, mutant 27
 ~~~~~~~~~~~~~~~~~
 
-The change: after a write the slave prefers a write again, and after a read a read, where the unmutated slave alternates when a read and a write are offered together. Every transfer is still answered correctly; what changes is which of two offered transfers is taken first, and, with a master that offers a new write in every cycle after a response, how long a read offered beside them waits. The interface leaves this to the slave: "A read and a write that are in flight together are served in an order that the slave chooses" (Norris-DPDA interface, AXI4-Lite protocol). A bench run that failed on the mutant would hold the slave to an order that the interface does not give, so the bench has no such check. This survivor stays unanswered by a test; it is listed as a weakness of the interface text, which sets no bound on the wait.
+The change: after a write the slave prefers a write again, and after a read a read, where the unmutated slave alternates when a read and a write are offered together. Every transfer is still answered correctly, but a read offered beside a stream of writes can wait for ever. The interface now bounds that wait while it keeps the order of two offered transfers free: an offered read waits for at most one write that the slave decides to accept after it sees the read, and a write likewise for reads (Norris-DPDA interface, AXI4-Lite protocol).
+
+The registers run checks the bound in both directions. A stream of writes to TERM 8 holds AWVALID, WVALID and BREADY high, so that its next write is offered in the cycle of each response, while three reads of TERM 10 are offered in turn through the bench's read channel; then a stream of reads of TERM 9 runs beside three writes to TERM 11. A transfer of the stream accepted at edge E was decided at edge E - 1, and the run fails if more than one such decision falls after the waiting transfer's offer and before its acceptance. A first form of the check sent the stream through the bench's write channel, which offers the next write only after the response's handshake edge; the slave takes a waiting read at that edge, before the write is offered, so the two never met, and seed 2's draw on that work tree (not committed) still had 27 as a survivor. With the held stream the command's rerun of mutant 27 (mutants/runs/27.log.cmd of probe-seed2c) ends ``BENCH FAIL: read of 068 not accepted in 25 cycles (test registers, 94163818)``, and without it every run passes.
 
 Seed 2, mutant 94
 ~~~~~~~~~~~~~~~~~
