@@ -28,7 +28,7 @@ probe-seed2b   97dc4ff   A, seed 2      28 of 30             14, 27             
 probe-seed2c   6d23793   A, seed 2      29 of 30             14                                 19 of 20 (94)
 =============  ========  =============  ===================  =================================  ===================
 
-"eq." counts mutants proved equivalent and replaced; each respin configuration also sets one mutant aside (17, an address bit of a store macro inverted at every access), as revision A does. The control survivors of the default draw are 94 and 104 in all three configurations (93 is proved equivalent). full-3's, full-4's and full-5's rows are from their recording sign-off runs (``make signoff SIGNOFF_ARGS=--record``, clean clone); full-4 and full-5 have the registers run's staging check, and full-5 is release 1.2's run (commit 53c653a, whose build and sign-off inputs are commit 97dc4ff's). Their survivors are full-3's, except that mutant 1 survived in full-5's recording run of revision A, whose proof was still undecided at the limit (`Mutant 1`_); full-5's ``--release`` run of revision A proved it equivalent and caught 27 of 30. full-6 is release 1.2.1's run (commit 3b7cded), whose bench adds the read-wait check and the changes to the reset runs, and whose make keeps the jobs beside each sign-off run within the cores that the run leaves free; its survivors are full-3's. The probe runs are ``signoff run signoff/norris_dpda.toml --only mutants --seed N`` with a folder of their own, on the RTL and bench of the commit given: probe-seed1 and probe-seed2 on the bench of release 1.1, probe-seed1b and probe-seed2b on the bench with the staging check below (commit 97dc4ff; probe-seed1b ran on the work tree just before that commit, with the same bench, marked ``+``), which catches seed 1's mutant 1 and leaves the other probe survivors as they were, and probe-seed2c on the bench of release 1.2.1 (commit 6d23793), whose registers run checks the read wait (`Seed 2, mutant 27`_). The release keeps the default draw; the probes show that the bench is not fitted to one draw.
+"eq." counts mutants proved equivalent and replaced; each respin configuration also sets one mutant aside (17, an address bit of a store macro inverted at every access), as revision A does. The control survivors of the default draw are 94 and 104 in all three configurations (93 is proved equivalent). full-3's, full-4's and full-5's rows are from their recording sign-off runs (``make signoff SIGNOFF_ARGS=--record``, clean clone); full-4 and full-5 have the registers run's staging check, and full-5 is release 1.2's run (commit 53c653a, whose build and sign-off inputs are commit 97dc4ff's). Their survivors are full-3's, except that mutant 1 survived in full-5's recording run of revision A, whose proof was still undecided at the limit (`Mutant 1`_); full-5's ``--release`` run of revision A proved it equivalent and caught 27 of 30. full-6 is release 1.2.1's run (commit 3b7cded), whose bench adds the read-wait check and the changes to the reset runs, and whose make keeps the jobs beside each sign-off run within the cores that the run leaves free; its survivors are full-3's, and its ``--release`` runs, each alone on the machine, drew the same: revision A 27 of 30 with mutant 1 proved equivalent, the flag and revision B 26 of 30 with survivors 1, 15, 18 and 23. The probe runs are ``signoff run signoff/norris_dpda.toml --only mutants --seed N`` with a folder of their own, on the RTL and bench of the commit given: probe-seed1 and probe-seed2 on the bench of release 1.1, probe-seed1b and probe-seed2b on the bench with the staging check below (commit 97dc4ff; probe-seed1b ran on the work tree just before that commit, with the same bench, marked ``+``), which catches seed 1's mutant 1 and leaves the other probe survivors as they were, and probe-seed2c on the bench of release 1.2.1 (commit 6d23793), whose registers run checks the read wait (`Seed 2, mutant 27`_). The release keeps the default draw; the probes show that the bench is not fitted to one draw.
 
 Default draw
 ------------

@@ -107,8 +107,9 @@ The verdicts of the recording runs and of the ``--release`` runs::
     --release:
     SIGNOFF PASS norris_dpda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS norris_dpda_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS norris_dpda_flag: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The ``--release`` runs followed in the same clone, each alone on the machine at every core and with an output folder of its own: revision A's from 13:45 to 14:08 (27 of 30 drawn with mutant 1 proved equivalent, 18 of 20 of the control draw, bench 24.5 s) and revision B's from 14:08 to 14:35 (26 of 30 drawn, survivors 1, 15, 18 and 23, 18 of 20 of the control draw, bench 28.7 s). The flag's ``--release`` run has not been run on full-6's build. It needs about 30 minutes alone, and until it passes release 1.2.1 stands signed off with ``--release`` for revisions A and B only.
+The ``--release`` runs followed in the same clone, each alone on the machine at every core and with an output folder of its own: revision A's from 13:45 to 14:08 (27 of 30 drawn with mutant 1 proved equivalent, 18 of 20 of the control draw, bench 24.5 s) and revision B's from 14:08 to 14:35 (26 of 30 drawn, survivors 1, 15, 18 and 23, 18 of 20 of the control draw, bench 28.7 s). The flag's ``--release`` run followed later, alone on the machine, in a new clone of commit 3b7cded on full-6's build folder, where no file outside the ``--release`` output folders had changed since the make ended, from 14:56 to 15:17: 26 of 30 drawn (survivors 1, 15, 18 and 23), 18 of 20 of the control draw, bench 18.7 s (17.6 s of CPU time), and the record check 17 of 17 against runs/signoff.csv. The one-minute load average peaked at 16.3 during it. Release 1.2.1 is thus signed off with ``--release`` in all three configurations.
 
 runs/signoff.csv came out unchanged in all three configurations, with full-3's figures (revision A: 84,778 cells, setup +26.357 ps, hold +0.701 ps at FF, 119.43 mW). ``make check-xor`` found every layer below M1 identical in both comparisons (17,844,653 shapes) and ``make check-xor-bad`` failed on 12 layers, as it must. ``make check-views`` and ``make check-views-revb`` passed 34 of 34 items each. The own checks' logs of revisions A and B are byte for byte full-5's, and the two ECO reports differ from full-5's only in their run times. signoff/pending is empty.
 

@@ -8,7 +8,7 @@ Routed layout of run route-4, which full-2 to full-6 rebuilt with the same figur
 
 ## Release 1.2.1
 
-Release 1.2.1 is commit 3b7cded, judged by run full-6: one uninterrupted `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder (3 h 50 min), then `--release` runs, one at a time. RTL, patches, flow and layouts are release 1.2's. The bench passes at bench seeds 1 to 8 at 0.941176 ns and at 0.833333 ns (a 1.2 GHz grade's clk_core) in all three revisions, the interface bounds the wait of a read offered beside writes, and `make signoff` keeps within the machine's 15 cores. The recording runs gave SIGNOFF PASS in all three configurations and left runs/signoff.csv unchanged. `--release` passed on revisions A and B; the flag configuration's `--release` run is still to be run (Open items). The record Release 1.2.1 gives the runs, steps and peaks.
+Release 1.2.1 is commit 3b7cded, judged by run full-6: one uninterrupted `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder (3 h 50 min), then `--release` runs, one at a time. RTL, patches, flow and layouts are release 1.2's. The bench passes at bench seeds 1 to 8 at 0.941176 ns and at 0.833333 ns (a 1.2 GHz grade's clk_core) in all three revisions, the interface bounds the wait of a read offered beside writes, and `make signoff` keeps within the machine's 15 cores. The recording runs gave SIGNOFF PASS in all three configurations and left runs/signoff.csv unchanged. `--release` then passed on all three, each alone on the machine. The record Release 1.2.1 gives the runs, steps and peaks.
 
 Releases 1.0 to 1.2 are in the record Release 1.2 (section Release history).
 
@@ -44,7 +44,6 @@ Revision B is a metal-only respin on revision A's frozen database (the interface
 
 - The timing models relate the AXI4-Lite, irq and rst_cfg_n arcs to clk_core, so a chip-level run needs a multicycle of 2 on those ports (the integration notes, Hand-off views).
 - Hold at FF has 0.7 ps to spare (full-3). The repair stage repairs to a 5 ps margin, but the final reroute of every net takes a few ps back.
-- full-6's `--release` run of the flag configuration has not been run. It needs about 30 minutes alone on full-6's build folder.
 - The respin configurations sit at the mutants bar of 26 of 30 in every run, and no port test can reach 28, since each survivor changes no output (the record Norris-DPDA surviving mutants). Revision A reaches 27 only when mutant 1's proof ends within the fixed 20 CPU seconds (yes in full-6, no in full-5's recording run). One more undecided mutant fails the sign-off.
 - Two respin sign-off runs side by side need more than the machine's 47 GB (full-4, full-5), so they must run in turn.
 - Draws inside the bench's forked branches follow +seed and the clock periods, so another period meets other handshake delays and register traffic. How often each kind of transfer came up in `test=reset_random` was not counted.
