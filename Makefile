@@ -13,7 +13,38 @@ PLACE_SETTINGS = PLACE_SETUP_MARGIN
 CTS_STEPS      = flow/restitch.tcl
 ROUTED_PICTURE = runs/routed_1200.png
 VIEW_SDC_DIR   = flow/grade_1200
+STAGE_KEY_TARGETS = $(BUILD_DIR)/final.gds
 export GRADE
+endif
+
+# The compact derivative's settings follow revision A's and replace them where they differ. Its own floorplan and
+# tree stage scripts (flow/compact) carry what they need of revision A's, which stay as released.
+ifeq ($(DERIVATIVE),compact)
+include flow/compact/config.mk
+CONFIG_FILES   = flow/config.mk flow/compact/config.mk
+SYNTH_SETTINGS = SYNTH_VT COMPACT_PATCHES COMPACT_PERIOD_NS COMPACT_REVISION
+SYNTH_INPUTS   = $(STAMPS)/rtl
+SYNTH_DEPENDS  = $(DESIGN_JSON)
+RTL_COPY_SETTINGS = COMPACT_PATCHES COMPACT_PERIOD_NS COMPACT_REVISION
+RTL_COPY_PATCHES  = $(COMPACT_PATCHES)
+RTL_COPY_PERIOD   = $(COMPACT_PERIOD_NS)
+RTL_COPY_REVISION = $(COMPACT_REVISION)
+RTL_COPY_CONFIG   = flow/compact/config.mk
+RTL_COPY_SDC      = flow/constraints/func.sdc flow/constraints/shift.sdc
+FLOORPLAN_TCL  = flow/compact/floorplan.tcl
+FLOORPLAN_CHECK = scripts/check_floorplan_compact.py
+FLOORPLAN_CHECK_ARGS = --limits signoff/norris_dpda_compact.limits.toml
+PLACE_TCL      = flow/place_repair.tcl
+PLACE_SETTINGS = PLACE_SETUP_MARGIN
+CTS_TCL        = flow/compact/clock.tcl
+CTS_FILES      = flow/compact/clock.tcl flow/compact/clock_trunk.tcl flow/clock_leaf.tcl flow/clock_match.tcl \
+                 flow/compact/scan_order.tcl
+CTS_SETTINGS   = CLOCK_TAP_ROWS
+POWER_SOURCES_TCL = flow/compact/power_sources.tcl
+PLACED_PICTURE = runs/placed_compact.png
+ROUTED_PICTURE = runs/routed_compact.png
+STAGE_KEY_TARGETS = $(BUILD_DIR)/final.gds
+export DERIVATIVE
 endif
 LEVEL ?= $(DESIGN)
 
@@ -62,9 +93,11 @@ FLOORPLAN_SETTINGS = NETLIST FLOW_SDC SRAM_MASTERS SRAM_ROLES DIE_SIZE CORE_UTIL
     MACRO_HALO WEST_BAND_WIDTH STORE_CHANNEL MIN_CLEAR_ROW PIN_PITCH_WEST PIN_PITCH_NORTH TAP_DISTANCE \
     M7_STRAP_WIDTH M7_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_CORES
 
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+FLOORPLAN_FILES = flow/setup.tcl $(FLOORPLAN_TCL) flow/power_grid.tcl flow/scan_swap.tcl
+
 $(STAMPS)/floorplan: FORCE $(NETLIST)
-	@flow/stamp.sh $@ "$(call settings,$(FLOORPLAN_SETTINGS))" $(NETLIST) $(SDC_FILES) \
-	    flow/setup.tcl flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
+	@flow/stamp.sh $@ "$(call settings,$(FLOORPLAN_SETTINGS))" $(NETLIST) $(SDC_FILES) $(FLOORPLAN_FILES)
 
 # GLOBAL PLACEMENT
 $(STAMPS)/global: FORCE $(BUILD_DIR)/floorplan.odb
@@ -93,9 +126,11 @@ CLOCK_SETTINGS = CLOCK_VT CLOCK_TRUNK_WIRE_RC CLOCK_ROOT_BUFFER CLOCK_HUB_BUFFER
     CLOCK_LEAF_BUFFER CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_BRANCH_SPAN CLOCK_LEAF_BUFFERS CLOCK_MATCH_BUFFER CLOCK_MATCH_STEP \
     CLOCK_MATCH_FIRST_STEP CLOCK_SETUP_MARGIN CLOCK_HOLD_MARGIN NUM_CORES
 
+CTS_TCL ?= flow/clock.tcl
+CTS_FILES ?= flow/clock.tcl flow/clock_trunk.tcl flow/clock_leaf.tcl flow/clock_match.tcl
+
 $(STAMPS)/cts: FORCE $(BUILD_DIR)/placed.odb
-	@flow/stamp.sh $@ "$(call settings,$(CLOCK_SETTINGS))" $(STAMPS)/placed flow/clock.tcl flow/clock_trunk.tcl \
-	    flow/clock_leaf.tcl flow/clock_match.tcl $(CTS_STEPS)
+	@flow/stamp.sh $@ "$(call settings,$(CLOCK_SETTINGS) $(CTS_SETTINGS))" $(STAMPS)/placed $(CTS_FILES) $(CTS_STEPS)
 
 # GLOBAL ROUTE
 $(STAMPS)/groute: FORCE $(BUILD_DIR)/cts.odb
@@ -130,7 +165,10 @@ $(BUILD_DIR)/groute.odb: $(STAMPS)/groute
 $(BUILD_DIR)/route.odb: $(STAMPS)/route
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 $(BUILD_DIR)/final.odb: $(STAMPS)/final
-$(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/global.odb $(BUILD_DIR)/spares.odb $(BUILD_DIR)/stitch.odb:
+$(BUILD_DIR)/floorplan.odb:
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	$(OPENROAD) $(FLOORPLAN_TCL) 2>&1 | tee $(LOGS)/floorplan.log
+$(BUILD_DIR)/global.odb $(BUILD_DIR)/spares.odb $(BUILD_DIR)/stitch.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD) flow/$(basename $(notdir $@)).tcl 2>&1 | tee $(LOGS)/$(basename $(notdir $@)).log
 $(BUILD_DIR)/placed.odb:
@@ -138,7 +176,7 @@ $(BUILD_DIR)/placed.odb:
 	$(OPENROAD) $(PLACE_TCL) 2>&1 | tee $(LOGS)/placed.log
 $(BUILD_DIR)/cts.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
-	$(OPENROAD) flow/clock.tcl 2>&1 | tee $(LOGS)/cts.log
+	$(OPENROAD) $(CTS_TCL) 2>&1 | tee $(LOGS)/cts.log
 	$(foreach step,$(CTS_STEPS),$(OPENROAD) $(step) 2>&1 | tee $(LOGS)/$(basename $(notdir $(step))).log;)
 $(BUILD_DIR)/groute.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
@@ -168,8 +206,11 @@ eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 
 # CHECKS
+FLOORPLAN_CHECK ?= scripts/check_floorplan.py
+FLOORPLAN_CHECK_ARGS ?=
+
 check-floorplan: $(BUILD_DIR)/floorplan.odb $(CHECK_DB)
-	$(OPENROAD) -python scripts/check_floorplan.py $(CONFIG_ARGS) \
+	$(OPENROAD) -python $(strip $(FLOORPLAN_CHECK) $(CONFIG_ARGS) $(FLOORPLAN_CHECK_ARGS)) \
 	    --floorplan $(BUILD_DIR)/floorplan.odb --design $(CHECK_DB) 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Each bad case must fail, and exactly on the items that it lists as expected.
@@ -185,6 +226,20 @@ check-floorplan-bad:
 	    test $$? -ne 0 || { echo "$$name: the check passed a bad case"; exit 1; }; \
 	    python3 scripts/expect_failures.py $(LOGS)/check_$$name.log $$case/expected.txt || exit 1; \
 	done
+
+# The compact derivative's bad case runs the floorplan sections of its own check, since it holds no logic.
+COMPACT_BAD_CASE = tests/cases/compact_floorplan_bad
+
+check-floorplan-bad-compact:
+	@mkdir -p $(LOGS)
+	@$(OPENROAD) -python scripts/check_floorplan_compact.py --config $(COMPACT_BAD_CASE)/config.mk \
+	    --limits signoff/norris_dpda_compact.limits.toml --only "outline,srams,west band,rows,supplies,pins,layers" \
+	    --floorplan $(COMPACT_BAD_CASE)/design.def --design $(COMPACT_BAD_CASE)/design.def \
+	    > $(LOGS)/check_compact_floorplan_bad.log 2>&1; \
+	test $$? -ne 0 || { echo "compact_floorplan_bad: the check passed a bad case"; exit 1; }
+	python3 scripts/expect_failures.py $(LOGS)/check_compact_floorplan_bad.log $(COMPACT_BAD_CASE)/expected.txt
+
+.PHONY: check-floorplan-bad-compact
 
 # Insertion at the slow corner and skew at every corner, over every clk_core and clk_cfg sink, and clock-pin
 # slew at the typical corner, one corner a session.
@@ -319,16 +374,28 @@ EARLY_OUT ?= build/signoff-early
 early: $(CHECK_DB)
 	signoff run signoff/$(LEVEL).toml --early $(CHECK_DB) --out $(EARLY_OUT)
 
+# STAGE KEYS
+# Every stage key that make computes now against the stamps of the build folder, for instance one that an
+# earlier release built. A differing or missing stamp fails.
+STAGE_KEY_TARGETS ?= $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco_flag.gds $(BUILD_DIR)/eco_skip.gds synth-flag synth-revb
+
+stage-keys:
+	python3 scripts/stage_keys.py $(STAGE_KEY_TARGETS)
+
 # POWER SOURCES
 # Regenerate after a change of the grid or the outline, and commit the result.
+POWER_SOURCES_TCL ?= flow/power_sources.tcl
+
 power-sources: $(BUILD_DIR)/floorplan.odb
-	$(OPENROAD) flow/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log
+	$(OPENROAD) $(POWER_SOURCES_TCL) 2>&1 | tee $(LOGS)/power_sources.log
 
 # PICTURE
+PLACED_PICTURE ?= runs/placed.png
+
 picture: $(BUILD_DIR)/placed.odb
 	PICTURE_DB=$(BUILD_DIR)/placed.odb PICTURE_BOXES=$(BUILD_DIR)/placed.boxes $(OPENROAD) flow/picture.tcl 2>&1 \
 	    | tee $(LOGS)/picture.log
-	PICTURE_BOXES=$(BUILD_DIR)/placed.boxes PICTURE=runs/placed.png klayout -zz -r flow/picture.py 2>&1 \
+	PICTURE_BOXES=$(BUILD_DIR)/placed.boxes PICTURE=$(PLACED_PICTURE) klayout -zz -r flow/picture.py 2>&1 \
 	    | tee -a $(LOGS)/picture.log
 
 ROUTED_PICTURE ?= runs/routed.png
@@ -350,6 +417,10 @@ function:
 # The 1.2 GHz grade's lock, design and bench checks on its RTL copy (GRADE=1200).
 function-grade: $(DESIGN_JSON)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench -j 4 --out build/signoff-function-1200
+
+# The compact derivative's lock, design and bench checks on its RTL copy (DERIVATIVE=compact).
+function-compact: $(DESIGN_JSON)
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench -j 4 --out build/signoff-function-compact
 
 # BENCH SEEDS
 # Every bench run of the three configurations at bench seeds 1 to 8, at the committed clk_core period and at the
@@ -396,16 +467,41 @@ ci-function:
 	$(MAKE) function
 	$(MAKE) GRADE=1200 function-grade
 	$(MAKE) GRADE=1200 NUM_CORES=4 early CHECK_DB=build/norris_dpda_1200/synth.v EARLY_OUT=build/signoff-early-1200
+	$(MAKE) DERIVATIVE=compact function-compact
+	$(MAKE) DERIVATIVE=compact NUM_CORES=4 early CHECK_DB=build/norris_dpda_compact/synth.v \
+	    EARLY_OUT=build/signoff-early-compact
 	$(MAKE) check-xprop
 	$(MAKE) check-xprop-bad
 	$(MAKE) check-cells-bad
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-bad-compact
 	$(MAKE) check-respin-names-bad
 
 ci-layout:
 	$(MAKE) NUM_CORES=8 place
 	$(MAKE) NUM_CORES=8 check-floorplan
 	$(MAKE) NUM_CORES=8 early
+# CONGESTION MAP
+# The router's heat map of a placed (RUDY) or globally routed (CONGESTION_KIND=routing) database, drawn under the
+# SRAM outlines, with a summary by band. The heat maps take the design only in a GUI session, so the script runs
+# in an offscreen one, which still ends with the script's status.
+CONGESTION_DB ?= $(BUILD_DIR)/placed.odb
+CONGESTION_KIND ?= placement
+CONGESTION_PICTURE ?= $(BUILD_DIR)/reports/congestion.png
+CONGESTION_CSV = $(BUILD_DIR)/reports/congestion_$(CONGESTION_KIND).csv
+
+congestion-map:
+	@mkdir -p $(BUILD_DIR)/reports
+	PICTURE_DB=$(CONGESTION_DB) PICTURE_BOXES=$(BUILD_DIR)/reports/congestion.boxes $(OPENROAD) flow/picture.tcl \
+	    > $(BUILD_DIR)/reports/congestion_map.log 2>&1 || { cat $(BUILD_DIR)/reports/congestion_map.log; exit 1; }
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_KIND=$(CONGESTION_KIND) CONGESTION_CSV=$(CONGESTION_CSV) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_settings -gui scripts/congestion_map.tcl 2>&1 \
+	    | tee -a $(BUILD_DIR)/reports/congestion_map.log | grep -E "congestion_map|ERROR"
+	CONGESTION_CSV=$(CONGESTION_CSV) PICTURE_BOXES=$(BUILD_DIR)/reports/congestion.boxes \
+	    CONGESTION_PICTURE=$(CONGESTION_PICTURE) klayout -zz -r scripts/congestion_map.py
+
+.PHONY: congestion-map
+
 include flow/views.mk
 include flow/checks.mk
 
@@ -516,33 +612,43 @@ check-xor-bad: $(REVA)
 # The grade runs the same stages with its own settings (flow/grade_1200/config.mk) in its own build folder:
 # make GRADE=1200 place, or make grade-place from here. Its RTL is revision B's patched copy of rtl/, with
 # clk_core at the grade's period in the copy's design file.
-GRADE_SDC = flow/grade_1200/func.sdc flow/grade_1200/shift.sdc
+# The compact derivative's copy is made by the same rule from its own settings (DERIVATIVE=compact).
+RTL_COPY_SETTINGS ?= GRADE_PATCHES GRADE_PERIOD_NS GRADE_REVISION
+RTL_COPY_PATCHES  ?= $(GRADE_PATCHES)
+RTL_COPY_PERIOD   ?= $(GRADE_PERIOD_NS)
+RTL_COPY_REVISION ?= $(GRADE_REVISION)
+RTL_COPY_CONFIG   ?= flow/grade_1200/config.mk
+RTL_COPY_SDC      ?= flow/grade_1200/func.sdc flow/grade_1200/shift.sdc
 
 $(STAMPS)/rtl: FORCE
-	@flow/stamp.sh $@ "$(call settings,GRADE_PATCHES GRADE_PERIOD_NS GRADE_REVISION)" design.json $(RTL_FILES) \
-	    $(GRADE_PATCHES) scripts/grade_design.py
+	@flow/stamp.sh $@ "$(call settings,$(RTL_COPY_SETTINGS))" design.json $(RTL_FILES) \
+	    $(RTL_COPY_PATCHES) scripts/grade_design.py
 
 $(BUILD_DIR)/rtl/design.json: $(STAMPS)/rtl
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
-	for patch in $(GRADE_PATCHES); do patch -d $(@D) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/grade_design.py design.json $(@D) --period-ns $(GRADE_PERIOD_NS) --revision $(GRADE_REVISION) \
-	    --config flow/grade_1200/config.mk --sdc $(GRADE_SDC)
+	for patch in $(RTL_COPY_PATCHES); do patch -d $(@D) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/grade_design.py design.json $(@D) --period-ns $(RTL_COPY_PERIOD) --revision $(RTL_COPY_REVISION) \
+	    --config $(RTL_COPY_CONFIG) --sdc $(RTL_COPY_SDC)
 
 grade-%:
 	$(MAKE) GRADE=1200 $*
 
 .PHONY: grade-%
 
-# The grade's sign-off: the flow to GDS at NUM_CORES threads, then the sign-off run at 11 cores beside the views,
-# the own checks and the read-back, which take at most 4.
+# The grade's sign-off, and the compact derivative's: the flow to GDS at NUM_CORES threads, then the sign-off run
+# at 11 cores beside the views, the own checks and the read-back, which take at most 4.
 GRADE_OWN_CHECKS = $(OWN_CHECKS) floorplan:check-floorplan
 GRADE_SIGNOFF_JOBS = 11
 
 signoff-1200:
 	$(MAKE) GRADE=1200 final gds
 	$(MAKE) GRADE=1200 -j 2 --output-sync=target grade-signoff-run grade-checks
+
+signoff-compact:
+	$(MAKE) DERIVATIVE=compact final gds
+	$(MAKE) DERIVATIVE=compact -j 2 --output-sync=target grade-signoff-run grade-checks
 
 grade-signoff-run:
 	@mkdir -p $(LOGS)
@@ -560,4 +666,13 @@ grade-checks:
 	$(MAKE) check-views || status=1; \
 	exit $$status
 
-.PHONY: signoff-1200 grade-signoff-run grade-checks
+.PHONY: signoff-1200 signoff-compact grade-signoff-run grade-checks
+
+# COMPACT DERIVATIVE
+# The derivative runs the same stages with its own settings (flow/compact/config.mk) and its own floorplan and
+# tree stage scripts in its own build folder: make DERIVATIVE=compact place, or make compact-place from here.
+# Its RTL is revision B's patched copy of rtl/, with clk_core at revision A's period in the copy's design file.
+compact-%:
+	$(MAKE) DERIVATIVE=compact $*
+
+.PHONY: compact-%
