@@ -44,6 +44,8 @@ POWER_SOURCES_TCL = flow/compact/power_sources.tcl
 PLACED_PICTURE = runs/placed_compact.png
 ROUTED_PICTURE = runs/routed_compact.png
 STAGE_KEY_TARGETS = $(BUILD_DIR)/final.gds
+ECO_SHIFT_SDC  = flow/compact/flow_shift.sdc
+ECO_SDC_FILES  = flow/constraints/shift.sdc flow/constraints/flow_shift.sdc flow/compact/flow_shift.sdc
 export DERIVATIVE
 endif
 LEVEL ?= $(DESIGN)
@@ -147,8 +149,11 @@ $(STAMPS)/route: FORCE $(BUILD_DIR)/groute.odb
 ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN EXTRACT_CUT_RESISTANCE MIN_CLOCK_LAYER ROUTING_ADJUSTMENT \
     ROUTE_END_ITERATION NUM_CORES
 
+ECO_SHIFT_SDC ?= flow/constraints/flow_shift.sdc
+ECO_SDC_FILES ?= flow/constraints/shift.sdc flow/constraints/flow_shift.sdc
+
 $(STAMPS)/eco: FORCE $(BUILD_DIR)/route.odb
-	@flow/stamp.sh $@ "$(call settings,$(ECO_SETTINGS))" $(STAMPS)/route flow/eco.tcl flow/constraints/shift.sdc flow/constraints/flow_shift.sdc
+	@flow/stamp.sh $@ "$(call settings,$(ECO_SETTINGS))" $(STAMPS)/route flow/eco.tcl $(ECO_SDC_FILES)
 
 # FILL
 $(STAMPS)/final: FORCE $(BUILD_DIR)/eco.odb
@@ -188,7 +193,7 @@ $(BUILD_DIR)/eco.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	ECO_INPUT=route ECO_OUTPUT=eco_func ECO_MODE=func ECO_SPEF=route ECO_ROUTE=0 \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_func.log
-	ECO_INPUT=eco_func ECO_OUTPUT=eco ECO_MODE=shift ECO_SPEF=route ECO_ROUTE=1 FLOW_SDC=flow/constraints/flow_shift.sdc FLOW_CORNERS=fast \
+	ECO_INPUT=eco_func ECO_OUTPUT=eco ECO_MODE=shift ECO_SPEF=route ECO_ROUTE=1 FLOW_SDC=$(ECO_SHIFT_SDC) FLOW_CORNERS=fast \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 $(BUILD_DIR)/final.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
