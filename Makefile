@@ -44,8 +44,10 @@ POWER_SOURCES_TCL = flow/compact/power_sources.tcl
 PLACED_PICTURE = runs/placed_compact.png
 ROUTED_PICTURE = runs/routed_compact.png
 STAGE_KEY_TARGETS = $(BUILD_DIR)/final.gds
+ECO_FUNC_SDC   = flow/compact/flow_eco.sdc
 ECO_SHIFT_SDC  = flow/compact/flow_shift.sdc
-ECO_SDC_FILES  = flow/constraints/shift.sdc flow/constraints/flow_shift.sdc flow/compact/flow_shift.sdc
+ECO_SDC_FILES  = flow/constraints/shift.sdc flow/constraints/flow_shift.sdc flow/compact/flow_shift.sdc \
+                 flow/compact/flow_eco.sdc
 export DERIVATIVE
 endif
 LEVEL ?= $(DESIGN)
@@ -149,6 +151,7 @@ $(STAMPS)/route: FORCE $(BUILD_DIR)/groute.odb
 ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN EXTRACT_CUT_RESISTANCE MIN_CLOCK_LAYER ROUTING_ADJUSTMENT \
     ROUTE_END_ITERATION NUM_CORES
 
+ECO_FUNC_SDC ?= $(FLOW_SDC)
 ECO_SHIFT_SDC ?= flow/constraints/flow_shift.sdc
 ECO_SDC_FILES ?= flow/constraints/shift.sdc flow/constraints/flow_shift.sdc
 
@@ -191,7 +194,7 @@ $(BUILD_DIR)/route.odb:
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 $(BUILD_DIR)/eco.odb:
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
-	ECO_INPUT=route ECO_OUTPUT=eco_func ECO_MODE=func ECO_SPEF=route ECO_ROUTE=0 \
+	ECO_INPUT=route ECO_OUTPUT=eco_func ECO_MODE=func ECO_SPEF=route ECO_ROUTE=0 FLOW_SDC=$(ECO_FUNC_SDC) \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_func.log
 	ECO_INPUT=eco_func ECO_OUTPUT=eco ECO_MODE=shift ECO_SPEF=route ECO_ROUTE=1 FLOW_SDC=$(ECO_SHIFT_SDC) FLOW_CORNERS=fast \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

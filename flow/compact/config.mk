@@ -47,3 +47,9 @@ export CLOCK_TAP_ROWS    = 0 86.4
 # the signal range. From M6 the trunk routes on M6 and M7, the layers that the tree stage estimates it on.
 export MIN_CLOCK_LAYER   = M6
 
+# ECO
+# Hold repaired to 10 ps on the routed, extracted layout: in compact-3 the repair stage's last detailed route
+# took 6.3 ps from u_capture.obs_ram0.u_macro/wdata_in[35], which the repair had left at 5 ps, and the sign-off
+# found -1.3 ps at FF.
+export ECO_HOLD_MARGIN   = 10
+
