@@ -1,7 +1,7 @@
 Norris-DPDA design review
 =========================
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below had a failing case. A later reading of the plan found cases S1 to S6. The plan's section The 1.2 GHz grade was reviewed in the same way by one reviewer, against the grade's budgets and with the requirements and the plan alone, and gave cases G1 to G4. The table keeps the case, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (``test=workload`` and so on) and are in the sign-off configuration.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below had a failing case. A later reading of the plan found cases S1 to S6. The plan's section The 1.2 GHz grade was reviewed in the same way by one reviewer, against the grade's budgets and with the requirements and the plan alone, and gave cases G1 to G4. The plan's section The compact derivative was reviewed in the same way, by one reviewer with the requirements, the plan and the kit's macro views alone, and gave cases C1 and C2. That reviewer also noted, without a figure to show a miss, that the derivative's top pair of capture register files stands north of the last VSS bump row, and the plan reads the derivative's IR drop there first. The table keeps the case, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (``test=workload`` and so on) and are in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,13 @@ The plan was reviewed against the requirements before design work started, by wo
      - minor
      - The block's own budgets are derived again only where the functional mode times them, each with its reason: cfg_phase 416 ps, and the crossing and reset bounds 833.333 ps. The scan ports keep 470 ps, which still fits the functional period.
      - The grade's constraints (flow/grade_1200) under the sdc, constrained and exceptions checks. Run grade-early on the grade's synthesized netlist passes lock, constrained (19 of 19), exceptions (3 of 3) and sdc (21 of 21), with max_delays_ns 0.83333. grade-3's sign-off passes them on the final layout.
+   * - C1
+     - The plan let the derivative change scripts that revision A, the flag, revision B and the grade read, and rebuild and compare them afterwards. The west band's arrangement (top pair flush north, west pins at 0.288 um) and the scan order ahead of the tree stage's hold repair both sat in such scripts. Changed, they would give the grade's hold repair other chains on a rebuild, and a drift in a rebuilt revision A would move revision B with it, so the XOR between the two would stay clean while neither matched the masks already made.
+     - medium
+     - The derivative is a level of its own in the flow. Its floorplan, tree stage, scan order and feed point scripts are in flow/compact, selected by make variables whose defaults are revision A's. No file that revision A, the flag, revision B or the grade reads changes, and where the derivative needs a procedure of a released script it carries a copy.
+     - scripts/stage_keys.py (``make stage-keys``, ``make GRADE=1200 stage-keys``) computes every stage key now and compares it with the stamps of a build. In run keys-1, after the derivative's changes, the 20 stamps of revision A, the flag and revision B equal those of the build of release 1.3, and the grade's 13 stamps equal those of its release build (grade-3). Its bad input, one comment added to flow/clock_match.tcl in a copy, failed on the grade's cts stamp. keys-2 repeated both comparisons at commit 49ce701 with the same result. In record-c the partial sign-off runs of revision A, the flag, revision B and the grade, on their release builds, passed their record checks (9 of 9 each).
+   * - C2
+     - Revision A's targets are 1.6:1 and 52%, with a die goal of 45,990 to 46,010 um2. The derivative is 1.847:1 at 59.96% and 39,848 um2, so either a floorplan check that held it to revision A's targets failed at its first placement, or two targets changed without the plan saying so.
+     - low
+     - The outline, the aspect and the starting utilization are the slot's, locked as goals in the derivative's own limits (Norris-DPDA plan, The compact derivative). Every other target is revision A's, and revision A's limits do not change.
+     - The goals check of the derivative's sign-off passes 7 of 7 (compact-1, compact-3), the die width, aspect and area among them. scripts/check_floorplan_compact.py holds the derivative to its own goals, west band and west pin pitch. In compact-1 it passes 134 items on the floorplan and 146 on the placed database. Its bad case (tests/cases/compact_floorplan_bad, ``make check-floorplan-bad-compact`` in CI) fails on its six expected items and on no other. Revision A's floorplan check alone fails the derivative on "die aspect 1.59 to 1.61".

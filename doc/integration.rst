@@ -162,3 +162,79 @@ FF      clk_cfg   176.3        184.7    199.8      23.5
 Skew over both clocks' sinks together is 52.0 ps at SS, 45.4 ps at TT and 41.1 ps at FF. The mean arrival of clk_cfg, from which the AXI4-Lite and irq budgets count, is 24 ps ahead of clk_core's at SS, and the chip's AXI master must be clocked with that insertion. Against it, the worst AXI paths in grade-3 have +203.3 ps of setup at the inputs and +334.6 ps at the outputs at SS, and +16.3 ps and +68.9 ps of hold at FF.
 
 ``make signoff-1200`` writes the grade's views into build/norris_dpda_1200/views, with the same files as revision A's (Hand-off views) under the module name norris_dpda, and the grade's constraints from flow/grade_1200. The note on the AXI multicycle of 2 applies to the grade's timing models as it does to revision A's.
+
+The compact derivative
+----------------------
+
+The compact derivative is a layout of its own for a shorter slot, with revision B's function and register map (Revision B) at revision A's clocks. Its module is ``norris_dpda``. The block is 271.296 x 146.880 um with its long side east-west, 22.68 um lower than revision A. All pins are on the north and west edges, and the east and south edges have none.
+
+Pins
+~~~~
+
+The north edge is revision A's. The west pins stand in the two gaps between the capture register files at a pitch of 0.288 um, and the files themselves fill the rest of the west edge. In each gap the pins run from north to south in the order of the table, each bus from its top bit down. Places are pin centres in die coordinates from compact-1's floorplan, and flow/compact/floorplan.tcl places them in core coordinates (die y = core y + 2.16 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer and pitch
+     - Place
+   * - North
+     - clk_core, cfg_phase, rst_core_n, rst_cfg_n, the AXI4-Lite slave and irq (117)
+     - M5, 1.008 um
+     - x 4.140 um (clk_core) to 121.068 um (irq), as revision A
+   * - West, upper gap (y 89.76 to 111.12 um)
+     - clk_smp, rst_smp_n, ref_i, ref_q, ref_valid, obs_i (51)
+     - M4, 0.288 um
+     - y 107.628 um (clk_smp) to 93.228 um (obs_i[0])
+   * - West, lower gap (y 35.76 to 56.16 um)
+     - obs_q, obs_valid, scan_en, scan_in, scan_out (50)
+     - M4, 0.288 um
+     - y 53.004 um (obs_q[15]) to 38.892 um (scan_out[0])
+
+Bumps
+~~~~~
+
+The bump array keeps revision A's pitch, pads and alignment to the die's south-west corner (Power). In the shorter die it has three rows of each rail, and revision A's top VSS row at y 158.5 um falls off the die. Pad centres are measured from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Columns (x, um)
+     - Rows (y, um)
+     - Bumps
+     - Feed points
+   * - VDD
+     - 8.5 to 258.5, every 50
+     - 33.5, 83.5, 133.5
+     - 18
+     - 108
+   * - VSS
+     - 33.5 to 233.5, every 50
+     - 8.5, 58.5, 108.5
+     - 15
+     - 88
+
+The north corners are then 51 to 54 um from a VSS bump, against at most 40 um in revision A. Sign-off's ir check reads the static drop against these bumps as 1.98% on VDD and 2.75% on VSS (compact-4), the worst VSS node on the top capture pair.
+
+Timing
+~~~~~~
+
+The clocks, modes and port budgets are revision A's:
+
+========  ============  =============================================
+Clock     Period        Source
+========  ============  =============================================
+clk_core  941.176 ps    port at the northwest corner
+clk_cfg   1,882.352 ps  clk_core divided by two, phase from cfg_phase
+clk_smp   2,034.505 ps  port on the west edge, asynchronous to both
+========  ============  =============================================
+
+Scan shift runs at 5 ns. cfg_phase is defined as in revision A (Clocks), with its input budget of 470 ps. Insertion is limited to 350 ps and skew to 80 ps as before. The derivative's tree gives 324.5 ps of insertion and 64.8 ps of skew at SS, and the mean arrival of clk_cfg is 5.8 ps ahead of clk_core's (compact-4, extracted). The chip's AXI master must be clocked with that insertion.
+
+Views
+~~~~~
+
+``make DERIVATIVE=compact views`` writes the derivative's views into build/norris_dpda_compact/views, with the same files as revision A's (Hand-off views) under the module name norris_dpda, and ``make signoff-compact`` writes and reads them back as part of its run. The constraints are revision A's. The LEF outline is 271.296 x 146.880 um. The note on the AXI multicycle of 2 applies to the derivative's timing models as it does to revision A's. The views' read-back passes 34 of 34 items (compact-4).

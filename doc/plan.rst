@@ -304,3 +304,120 @@ What differs from revision A
 - The clock layer range of global routing and of the repair stage from M6 (``MIN_CLOCK_LAYER``).
 
 Every other stage uses revision A's settings. ``make signoff-1200`` rebuilds the grade to GDS at ``NUM_CORES`` threads and then runs the sign-off command (11 cores) beside the views, the own checks (scan shift, the four-state reset check on the grade's RTL copy, cells, clock tree and floorplan) and the views' read-back, which take at most 4 cores. ``make signoff`` for revision A, the flag and revision B is unchanged. CI adds the grade's lock, design and bench checks (``make GRADE=1200 function-grade``) and ``signoff run --early`` on its synthesized netlist.
+
+The compact derivative
+----------------------
+
+The compact derivative is the block for a cost-down radio whose slot beside the transmit datapath keeps its length and loses 22.68 um of height. It is a full-mask layout of its own at revision A's clocks (1.0625 GHz at SS), and like the grade it carries revision B's function from synthesis. Its sign-off level is ``norris_dpda_compact`` (configuration signoff/norris_dpda_compact.toml with the locked limits signoff/norris_dpda_compact.limits.toml), while its top module stays ``norris_dpda``.
+
+make builds the derivative's RTL by the grade's rule. It copies rtl/ to build/norris_dpda_compact/rtl, applies eco/copies.patch, eco/flag.patch and eco/skip.patch, and writes the copy's design file with clk_core at 0.941176 ns and every bench run with ``+revision=B``. With ``DERIVATIVE=compact`` make reads flow/compact/config.mk after flow/config.mk and works in build/norris_dpda_compact (``make DERIVATIVE=compact place``, or ``make compact-place``).
+
+The outline, the aspect and the starting utilization are the slot's, and the derivative's limits hold them as goals: die width 271.29 to 271.30 um, aspect 1.84 to 1.85 and die area 39,838 to 39,858 um2. Every other target is revision A's, and revision A's limits and outline do not change.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot keeps revision A's width of 271.296 um and takes 22.68 um (84 rows) off its height of 169.560 um. With the released 2.16 um margin the core loses the same height, so the starting utilization rises from 52% to 60%. With revision A's netlist at RTL freeze (8,560 um2 of cells) and the SRAMs (14,262 um2) that is (8,560 + 14,262) / 38,060 = 59.96%. Synthesis of revision B's copy gives nearly the same cell area.
+
+=========================  ======================  ======================
+Figure                     Revision A              Compact derivative
+=========================  ======================  ======================
+die                        271.296 x 169.560 um    271.296 x 146.880 um
+die area                   46,001 um2              39,848 um2
+core                       266.976 x 165.240 um    266.976 x 142.560 um
+core area                  44,115.1 um2            38,060.1 um2
+aspect                     1.600                   1.847
+cells at the floorplan     8,624 um2 (route-3)     8,618.7 um2 (compact-1)
+SRAMs                      14,261.9 um2            14,261.9 um2
+utilization at floorplan   51.9% (route-3)         60.12% (compact-1)
+=========================  ======================  ======================
+
+The derivative's cells are the synthesized netlist of revision B's copy, before the scan swap. The die is 13.4% smaller than revision A's, and the logic region north of the store row falls from 81.2 to 58.6 um of height.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The width is unchanged, so everything along the south edge keeps its place: the basis store row, channels 0 and 1 (22.05 and 22.06 um), the Gram channel (28.1 um) and the Gram store. The north pins are revision A's, at 1.008 um on M5 in the west half, and the power grid keeps revision A's straps.
+
+The west band changes. Its three capture pairs are 33.6 um tall, which leaves 41.76 um of free height in the shorter core. Three gaps of at least 14 um after their halos would need 48.5 um, so the band cannot keep revision A's clear row above the top pair. The pairs are placed as follows:
+
+- The bottom pair (ref_ram2, ref_ram3) stands flush with the south core edge, as in revision A.
+- The top pair (ref_ram0, ref_ram1) stands flush with the north core edge, at y 108.96 um.
+- The middle pair (obs_ram0, obs_ram1) splits the rest on the 2.16 um grid, at y 54.0 um. The lower gap is 20.40 um (18.24 um after halos) and the upper gap 21.36 um (19.20 um).
+
+The two gaps take the west pins. They give about 37 um of edge after the halos, and at revision A's pitch of 0.432 um that holds 86 of the 101 west pins. The derivative places them at 0.288 um (six M4 tracks) and keeps every stream, clk_smp and the scan ports on the west edge:
+
+===========  ====  ================================================================
+Gap          Pins  Order from north to south
+===========  ====  ================================================================
+upper        51    clk_smp, rst_smp_n, ref_i, ref_q, ref_valid, obs_i
+lower        50    obs_q, obs_valid, scan_en, scan_in, scan_out
+===========  ====  ================================================================
+
+The scan ports therefore still lie south of the streams. The integration notes give the pins' places.
+
+Bumps
+~~~~~
+
+The straps are revision A's. The chip's bump array keeps its 50 um pitch and its alignment to the die's south-west corner (``BUMP_EDGE`` of 8.5 um), so the shorter die keeps three VDD rows (18 bumps) and three VSS rows (15 bumps). They give 108 and 88 feed points on M9, which ``make compact-power-sources`` writes from the floorplan database (flow/compact/power_sources.tcl). Revision A's top VSS row at y 158.5 um is gone, so the north corners are 51 to 54 um from a VSS bump, against at most 40 um in revision A. The top capture pair (3 mW each) stands 2.6 to 36.2 um north of the last VSS row, so the west band's north end is the first place where the IR drop is read. If the drop misses, the bump alignment for the shorter die is designed again before the straps are widened. On the first routed layout the worst drop was 2.75% on VSS at ref_ram0, in the top pair, and 1.98% on VDD (compact-1), within the 3% limit, so the alignment and the straps stay. compact-4 gives 2.75% on VSS and 1.98% on VDD, at the same nodes as compact-1.
+
+Scan chains and spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 chains are stitched as in revision A and then ordered by clock leaf in the tree stage (Tree stage). Revision A's spare pitch of 35 um gives five rows of clusters in the shorter core, so ``SPARE_PITCH`` is 36 um. That gives 8 x 4 clusters 33.4 x 35.6 um apart. In compact-1 the spares take 0.56% of the cell area at placement, and the worst row point lies 33.3 um from a spare.
+
+Tree stage
+~~~~~~~~~~
+
+The trunk, hub and H-tree are revision A's, and the farthest sinks lie about 23 um nearer the clk_core pin along routes. The derivative's tree stage (flow/compact/clock.tcl with flow/compact/clock_trunk.tcl) differs in four points.
+
+- Tap rows. Revision A cuts the core into squares of 60 um. The derivative keeps the 60 um columns and cuts the rows at 86.4 um above the core's south edge (``CLOCK_TAP_ROWS``), so that the store row with its channels lies below the cut and the logic region above it. That gives 10 taps.
+- Parasitics. Every clock net above the leaves, from the root to the leaf drivers' inputs, is estimated with the trunk's M6 and M7 RC (``CLOCK_TRUNK_WIRE_RC``), because the global router's clock range from M6 (``MIN_CLOCK_LAYER``) binds exactly those nets. Revision A estimates only the trunk nets on M6 and M7, and its router keeps the range from M4.
+- Scan order. flow/compact/scan_order.tcl orders each chain by leaf net once the leaf trees are built and before the tree stage's hold repair, with the procedures of the grade's restitch. The repair then sees the final chains. In the grade the restitch ran after the repair, removed 3,418 of its buffers, and left -43.4 ps of hold on the stage's own report that no later step saw.
+- Names. The branch buffers of the clk_cfg register-bank groups are named ``clock_cfg_group``. In the derivative the divider tap's own tree has two levels, and its branch buffers take the name ``clock_cfg_branch_*`` first. With revision A's name the first tree stage stopped with ``invalid command name "NULL"`` from ``odb::dbInst_create``. Revision A's tree has one level there, so its script keeps the name.
+
+The tree stage of compact-1 (SS, placement parasitics) gives these figures:
+
+=============================  ============================================================================
+Figure                         compact-1
+=============================  ============================================================================
+tap arrivals                   273 to 325 ps before matching, 285 to 325 ps after
+match buffers                  13
+clock gate copies              390
+scan hops on one leaf net      4,689 of 9,666 before ordering, 8,426 after
+setup after legalization       -1.4 ps
+hold after legalization        -1.8 ps
+hold buffers                   4,663 (at the end: revision A 7,949 in route-4, the grade 5,451 in grade-3)
+=============================  ============================================================================
+
+The routed tap means lie within 5 ps of the tree stage's estimates (compact-1). compact-4 gives 324.5 ps of insertion at SS and 64.8, 68.7 and 70.9 ps of skew at SS, TT and FF, and 4,717 hold buffers at the end, 1,673 of them on scan hops (compact-4).
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The routed standard cells will fill about 47% of the free core, against 37% in revision A, and the lanes, the sequencer and the Gram adder's fan-in north of channel 1 and the Gram channel become the densest region. Revision A's placement density of 0.62 is kept. In compact-1's global placement the top 0.5% of routing congestion averages 1.024, against 0.984 in revision A's, and the routability step added no inflation. ``make compact-congestion-map`` draws the router's RUDY map of the placed database. In compact-1 the two store channels and the west band's lower gap are the hottest areas, and north of channel 1 and the Gram channel (x 169 to 253 um, above the store row) the map reads 53.0% on average and 87.3% at most, with 3 cells over 85%. Global routing has no overflow on any layer and uses 25.0% of the resources, against 18.4% in revision A (compact-1); its map (runs/congestion_routed_compact.png) is hottest along the store row's north edge and north of channel 1, where 5.5% of the cells read 85 to 100%.
+
+Detailed placement runs flow/place_repair.tcl as in the grade, which repairs setup with ideal clocks at a margin of 0 ps (``PLACE_SETUP_MARGIN``). compact-1 ends placement at +0.3 ps, well within the 5% of the period (47 ps) that this stage allows.
+
+Released levels
+~~~~~~~~~~~~~~~
+
+Revision B reuses revision A's masks, so a rebuild of revision A, the flag or revision B must give the masks already made, and a rebuild of the grade must give its release. No file that they read changes for the derivative:
+
+- The derivative's floorplan, tree stage, scan order and feed point scripts are files of its own in flow/compact. Where they need a procedure of a released script, they carry a copy of it.
+- The Makefile selects the scripts by variables (``FLOORPLAN_TCL``, ``CTS_TCL``, ``CTS_FILES``, ``PLACE_TCL``, ``POWER_SOURCES_TCL`` and the settings lists), whose defaults are revision A's values.
+- ``make stage-keys`` (scripts/stage_keys.py) computes every stage key that make would use now and compares it with the stamps of an existing build. A stamp that differs or is missing fails. The Norris-DPDA design review (C1) gives its result after the derivative's changes.
+
+Settings of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL copy in build/norris_dpda_compact/rtl with revision B's patches, and the build folder build/norris_dpda_compact.
+- The outline (``DIE_SIZE``, ``DIE_ASPECT``, ``CORE_UTILIZATION``) and the floorplan script flow/compact/floorplan.tcl, with the west pins at 0.288 um (``PIN_PITCH_WEST``).
+- The feed points of flow/compact/power_sources.toml.
+- ``SPARE_PITCH`` of 36 um.
+- ``ASAP7_USE_VT = LVT RVT SLVT`` in the layout stages (synthesis keeps LVT and RVT), and detailed placement by flow/place_repair.tcl with ``PLACE_SETUP_MARGIN``, as in the grade.
+- The tree stage flow/compact/clock.tcl with its own trunk script, the tap rows (``CLOCK_TAP_ROWS``) and the scan order ahead of the hold repair.
+- The clock layer range of global routing and of the repair stage from M6 (``MIN_CLOCK_LAYER``).
+- The repair stage's margins: 20 ps more hold at the scan outputs in its shift pass (flow/compact/flow_shift.sdc, after compact-1), a slew limit of 300 ps in its functional pass (flow/compact/flow_eco.sdc) and a hold margin of 10 ps (``ECO_HOLD_MARGIN``), both after compact-3. The record The compact derivative gives the misses that set them, and the one that compact-4 leaves.
+
+Every other stage uses revision A's settings. ``make signoff-compact`` rebuilds the derivative to GDS and runs the sign-off command beside the views, the own checks and the views' read-back, as ``make signoff-1200`` does for the grade. CI adds the derivative's lock, design and bench checks (``make DERIVATIVE=compact function-compact``), ``signoff run --early`` on its synthesized netlist and the bad case of its floorplan check.
