@@ -60,10 +60,6 @@ set ::clock_tree_built [expr {[setting TIMING_PROPAGATED 0] == 1}]
 read_sdc flow/constraints/$mode.sdc
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
-# OpenSTA drops the rising edge of an ICG whose SE is held at 1, which leaves every gated register untimed in
-# shift. The report frees scan_en there, which times both settings of every gate and scan mux.
-if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
-
 if {$repair} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
     repair_design -pre_placement
@@ -72,7 +68,7 @@ if {$repair} {
 # REPORTS
 set report $output_dir/$mode.rpt
 set stream [open $report w]
-puts $stream "MODE $mode, SS corner, [file tail $design][expr {$repair ? ", slew and capacitance repaired" : ""}][expr {$mode eq "shift" ? ", scan_en free" : ""}]"
+puts $stream "MODE $mode, SS corner, [file tail $design][expr {$repair ? ", slew and capacitance repaired" : ""}]"
 close $stream
 foreach command [list \
         "check_setup -verbose" \

@@ -50,6 +50,11 @@ name = ["scan_in*"]
 input_ns = [0.0, 0.470]             # half a clk_core period, so that one figure serves both modes, as revision A
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]             # the scan inputs' budget: scan_en reaches the clock gates in scan shift
+
+[[timing.port]]
 name = ["scan_out*"]
 output_ns = [0.0, 0.470]
 
@@ -107,7 +112,7 @@ reason = "scan flops, chains and lockup latches are inserted by the layout flow;
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches where a scan chain passes from clk_smp to clk_core flops"
+reason = "DLLx1 lockup latches, clocked from the clk_core side, where a scan chain passes from its clk_core flops to its clk_smp flops"
 
 [[allow]]
 what = "unread_input"

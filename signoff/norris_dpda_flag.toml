@@ -63,6 +63,11 @@ name = ["scan_in*"]
 input_ns = [0.0, 0.470]             # half a clk_core period, so that one figure serves both modes
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]             # the scan inputs' budget: scan_en reaches the clock gates in scan shift
+
+[[timing.port]]
 name = ["scan_out*"]
 output_ns = [0.0, 0.470]
 
@@ -100,7 +105,7 @@ scheme = "other"
 from = ["u_capture.*"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "each scan chain ends on clk_smp capture flops, whose output reaches its scan_out port; scan_out is a test output, read only in scan shift, where clk_smp and clk_core are one tester clock, and its func-mode toggling is ignored by the chip"
+reason = "a scan chain with clk_smp flops (one with a lockup latch) ends on clk_smp capture flops, whose output reaches its scan_out port; scan_out is a test output, read only in scan shift, where clk_smp and clk_core are one tester clock, and its func-mode toggling is ignored by the chip"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -118,7 +123,7 @@ reason = "scan flops, chains and lockup latches are inserted by the layout flow;
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches where a scan chain passes from clk_smp to clk_core flops"
+reason = "DLLx1 lockup latches, clocked from the clk_core side, where a scan chain passes from its clk_core flops to its clk_smp flops"
 
 [[allow]]
 what = "unread_input"

@@ -14,8 +14,15 @@ set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan shift: every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: every scan flip-flop (SDFH) takes its scan input, so the case analysis holds the flip-flops' SE pins
+# at 1, not the scan_en port. OpenSTA passes no rising edge through an ICG cell whose SE is held at 1, so holding
+# the port would leave every register behind a clock gate, and clk_cfg's latency up to the divider gate, untimed.
+# The clock gates' SE pins stay free and pass the clock at both settings, and scan_en is timed into them below. A
+# netlist from synthesis has no scan flip-flops yet, and there every flip-flop times its D input.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+    -filter "lib_pin_name == SE"]
+# Scan shift mode: the scan flip-flops' SE pins at 1, as described above.
+if {[llength $scan_enables]} { set_case_analysis 1 $scan_enables }
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -27,3 +34,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x256 */fakeram_256x128}]
 
 source [file join [file dirname [info script]] interfaces.sdc]
+
+# SCAN ENABLE
+# The tester raises scan_en ahead of the first shift clock and holds it through the shift, launched on the shift
+# clock like scan_in, with the same budget; it reaches the clock gates' SE pins.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 470 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
