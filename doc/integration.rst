@@ -52,7 +52,7 @@ rst_smp_n   8 clk_smp cycles
 Test
 ----
 
-Scan has 16 chains from scan_in[i] to scan_out[i], of 605 or 606 flip-flops each, shifted at up to 200 MHz with scan_en high. The tester drives clk_core and clk_smp from one shift clock, and a lockup latch (DLLx1) sits wherever a chain passes from clk_smp to clk_core flip-flops (nine in all). The kit's scan flip-flops have only an inverted output, so a chain may invert what it shifts. The scan ports are buffered at their pins. The block has no test-mode input, and capture runs in functional mode with scan_en low. In functional mode scan_en must be held at 0.
+Scan has 16 chains from scan_in[i] to scan_out[i], of 605 or 606 flip-flops each, shifted at up to 200 MHz with scan_en high. The tester drives clk_core and clk_smp from one shift clock. Each chain takes its clk_core flip-flops first and its clk_smp flip-flops last, and a lockup latch (DLLx1), clocked from the clk_core side, sits wherever a chain passes from clk_core to clk_smp flip-flops (nine in all). The kit's scan flip-flops have only an inverted output, so a chain may invert what it shifts. The scan ports are buffered at their pins. The block has no test-mode input, and capture runs in functional mode with scan_en low. In functional mode scan_en must be held at 0.
 
 Timing constraints
 ------------------
@@ -66,11 +66,12 @@ func.sdc            functional mode: clk_core at 941.176 ps, clk_cfg generated a
                     (edges 1, 2 and 5 of clk_core), clk_smp at 2,034.505 ps, scan_en held at 0, the
                     derates and the exceptions with their reasons
 shift.sdc           scan shift: clk_core and clk_smp at 5 ns from the tester, clk_cfg equal to
-                    clk_core behind the divider gate, scan_en held at 1
+                    clk_core behind the divider gate, the scan flip-flops' SE pins held at 1, and
+                    scan_en timed into the clock gates with the scan inputs' budget
 interfaces.sdc      port budgets, driving cells and loads, read by both modes
 ==================  ==================================================================================
 
-The port budgets count from the mean arrival of each clock at the block's registers. interfaces.sdc takes that arrival from the procedure at_mean_arrival of the sign-off installation (/opt/signoff/sdc.tcl), which a chip-level tool must also load, or replace by the block's insertion delays (Clocks) as fixed latencies. The chip balances its own registers and the AXI master to the block's insertion delay (Clocks). The layout flow itself uses flow.sdc and flow_shift.sdc, which are func.sdc and shift.sdc with scan_en left free, so that both modes' paths are repaired; they are not hand-off files.
+The port budgets count from the mean arrival of each clock at the block's registers. interfaces.sdc takes that arrival from the procedure at_mean_arrival of the sign-off installation (/opt/signoff/sdc.tcl), which a chip-level tool must also load, or replace by the block's insertion delays (Clocks) as fixed latencies. The chip balances its own registers and the AXI master to the block's insertion delay (Clocks). shift.sdc holds the SE pin of every scan flip-flop (the kit's SDFH cells, found by cell name) at 1 and must be used as it is: holding the scan_en port, or a clock gate's SE pin, at 1 instead leaves every register behind a clock gate without a rising clock edge in OpenSTA, and so untimed in scan shift, since the kit's ICG cells pass the clock then only through an arc that OpenSTA takes for the falling edge. The same holds for a chip-level shift constraint that covers the block. Read on a netlist without scan flip-flops, such as the one from synthesis, shift.sdc holds nothing and times every flip-flop's D input. The layout flow itself uses flow.sdc and flow_shift.sdc, which are func.sdc and shift.sdc with scan_en left free and, in shift, untimed, so that both settings of every scan multiplexer and clock gate are repaired; they are not hand-off files.
 
 Hand-off views
 --------------

@@ -55,7 +55,8 @@ clk_cfg is clk_core divided by two inside the block. It clocks the AXI4-Lite sla
 
 - cfg_phase is launched on clk_core and is high in the clk_core cycle that begins at a rising edge of the chip's clk_cfg, and low in the other.
 - The block registers cfg_phase on every clk_core edge and uses the register as the enable of the divider's clock gate. With the gate's own latch, the block's clk_cfg then rises on the clk_core edges where the chip's clk_cfg rises.
-- cfg_phase must toggle in every clk_core cycle whenever the block is in functional mode, through every reset. The divider has no reset, so clk_cfg runs through every reset and never stops.
+- cfg_phase must toggle in every clk_core cycle whenever the block is in functional mode, through every reset. The divider has no reset, so clk_cfg runs through every reset and stops only with clk_core.
+- Outside a reset, clk_core and clk_smp may stop and restart, and the block carries on where it stopped.
 
 In scan shift mode (scan_en high) every clock gate passes its clock, so clk_cfg equals clk_core.
 
@@ -139,7 +140,7 @@ TERM k: ORDER 0, 1, 2 and 3 select p = 1, 3, 5 and 7. LAG is l, ENV_LAG is m and
 
 Reset values: CONTROL 0, STATUS.DONE 0, IRQ_ENABLE 0, and in revision B STATUS.OVERFLOW 0, which only rst_core_n resets. TERM k resets to p = 1, l = k mod 8, m = 0, s = 0 for k < 8 and to p = 3, l = k - 8, m = k - 8, s = 0 for k >= 8, so that the block can run straight after reset. COEF0 to COEF6 reset to a half-band response with unity gain at DC: 16384, 10276, -2931, 1266, -521, 178 and -76.
 
-RESULT word w of entry p: w = 0 is the real part's bits 31:0, w = 1 its bits 63:32, w = 2 the imaginary part's bits 31:0 and w = 3 its bits 63:32. A read returns the entry as it is in the Gram store. Writes to words 0, 1 and 2 of any entry go to a staging register, and a write to word 3 of entry p writes the staging register and the new word together into entry p. Firmware can so preset an entry, for example to zero the store or to test the respin's overflow flag.
+RESULT word w of entry p: w = 0 is the real part's bits 31:0, w = 1 its bits 63:32, w = 2 the imaginary part's bits 31:0 and w = 3 its bits 63:32. A read returns the entry as it is in the Gram store. Writes to words 0, 1 and 2 of any entry go to a staging register, and a write to word 3 of entry p writes the staging register and the new word together into entry p. Firmware can so preset an entry, for example to zero the store or to test the respin's overflow flag. Only an accepted write to word 0, 1 or 2 changes the staging register; a commit, a refused write and the resets leave it.
 
 irq is high while STATUS.DONE and IRQ_ENABLE.DONE are both 1. It comes from a register, one clk_cfg cycle after the change that causes it.
 
@@ -147,28 +148,30 @@ AXI4-Lite protocol
 ------------------
 
 - The slave takes one write and one read at a time. It accepts a write when AWVALID and WVALID are both high, asserting AWREADY and WREADY together for one cycle, and answers on B. It accepts a read with ARREADY and answers on R. VALID is held until READY, and the response does not change while it waits.
-- A read of a register answers within 4 clk_cfg cycles of ARREADY. A RESULT access goes to the core clock and answers within 16 clk_cfg cycles.
+- A read or write of a register answers within 4 clk_cfg cycles of its handshake. A RESULT access goes to the core clock and answers within 16 clk_cfg cycles.
+- The slave executes a write in the clk_cfg cycle that begins at its handshake, the rising edge at which AWVALID, AWREADY, WVALID and WREADY are all high.
 - A read and a write that are in flight together are served in an order that the slave chooses. Where they name the same address, the order is free, and the read returns either the old or the new value.
 - Neither kind of transfer can hold off the other. An offered read waits for at most one write that the slave decides to accept after it sees the read, however often writes are offered beside it, and an offered write waits for at most one read in the same way. A write counts as offered when AWVALID and WVALID are both high.
-- The slave accepts a new transfer in the cycle after the previous response's handshake.
+- The slave raises READY in the cycle after it sees VALID. A transfer already offered at the previous response's handshake is accepted in the cycle after that handshake, and a transfer offered later is accepted, at the earliest, in the cycle after its VALID rises.
 
 Outcomes where requests meet
 ----------------------------
 
-======================================================  ======================================================================
-Request                                                 Outcome
-======================================================  ======================================================================
-START while idle, core and sampling logic out of reset  OKAY. TERM, COEF and ACCUMULATE are copied at this write, BUSY is set
-START while BUSY (capture, build or sweeps)             SLVERR. Nothing changes, ACCUMULATE included; the running capture goes on
-START while CORE_RESET or SMP_RESET                     SLVERR. Nothing changes
-CONTROL write with START 0                              OKAY. ACCUMULATE is written; it counts from the next START
-TERM or COEF write, any time                            OKAY. It changes only the next capture
-RESULT read or write while idle                         OKAY
-RESULT read or write while BUSY                         SLVERR, read data 0. The Gram store is not touched
-RESULT read or write while CORE_RESET                   SLVERR, read data 0
-Core reset while a RESULT access is outstanding         the access ends with SLVERR (read data 0), held until its READY
-STATUS write of 1 to DONE in the cycle DONE is set      DONE stays set
-======================================================  ======================================================================
+============================================================================================  ======================================================================
+Request                                                                                       Outcome
+============================================================================================  ======================================================================
+START while idle, core and sampling logic out of reset                                        OKAY. ACCUMULATE is written from the write's bit 1, then TERM, COEF and
+                                                                                              ACCUMULATE are copied, and BUSY is set
+START while BUSY (capture, build or sweeps)                                                   SLVERR. Nothing changes, ACCUMULATE included; the running capture goes on
+START while CORE_RESET or SMP_RESET                                                           SLVERR. Nothing changes
+CONTROL write with START 0                                                                    OKAY. ACCUMULATE is written; it counts from the next START
+TERM or COEF write, any time                                                                  OKAY. It changes only the next capture
+RESULT read or write while idle                                                               OKAY
+RESULT read or write while BUSY                                                               SLVERR, read data 0. The Gram store is not touched
+RESULT read or write while CORE_RESET                                                         SLVERR, read data 0
+Core reset while a RESULT access is outstanding                                               the access ends with SLVERR (read data 0), held until its READY
+STATUS write of 1 to DONE executed in the clk_cfg cycle that ends at the edge that sets DONE  DONE stays set. A write whose handshake is at that edge clears it
+============================================================================================  ======================================================================
 
 The register file decides BUSY, CORE_RESET and SMP_RESET in the cycle that it accepts the write.
 
@@ -252,7 +255,7 @@ An add of a capture's sum into an entry overflows when, in the real or the imagi
 
 OVERFLOW is set by an overflow in any entry and either part, and stays set until a STATUS write with bit 7 at 1 clears it or rst_core_n resets it. A write with bit 7 at 0 leaves it unchanged, and DONE and OVERFLOW can be cleared by one write. rst_cfg_n does not change it. It is set during the Gram store adds, before DONE is set, so a STATUS read that returns DONE for a capture also returns that capture's OVERFLOW. A clearing write takes effect in the clk_cfg cycle in which the slave executes it, ahead of its response.
 
-The slave executes a write in the clk_cfg cycle that begins at its handshake, the rising edge at which AWVALID, AWREADY, WVALID and WREADY are all high. The last sweep's adds, into entries 150 and 151, fall in the clk_core cycles that end at edges C + 42,557 and C + 42,559, counted as in Timing of a capture. Every other add falls before edge C + 42,542.
+The last sweep's adds, into entries 150 and 151, fall in the clk_core cycles that end at edges C + 42,557 and C + 42,559, counted as in Timing of a capture. Every other add falls before edge C + 42,542.
 
 In the table, S is the capture's sum for the preset part: revision A's sum in a build without the skip, the sum over j from 6 to 505 with it.
 
@@ -269,9 +272,9 @@ rst_core_n while OVERFLOW is set                        a STATUS read that retur
                                                         stays 0 after the reset
 rst_cfg_n while OVERFLOW is set                         OVERFLOW stays set. A clearing write in flight may or may not take
                                                         effect
-ACCUMULATE 1, part preset to 2^63 - 1 - S               the part reaches 2^63 - 1, OVERFLOW is unchanged
-ACCUMULATE 1, part preset to 2^63 - S                   the part wraps to -2^63 and OVERFLOW is set
-ACCUMULATE 1, part preset to -2^63 - S                  the part reaches -2^63, OVERFLOW is unchanged
-ACCUMULATE 1, part preset to -2^63 - 1 - S              the part wraps to 2^63 - 1 and OVERFLOW is set
+ACCUMULATE 1, part preset to 2^63 - 1 - S (S > 0)       the part reaches 2^63 - 1, OVERFLOW is unchanged
+ACCUMULATE 1, part preset to 2^63 - S (S > 0)           the part wraps to -2^63 and OVERFLOW is set
+ACCUMULATE 1, part preset to -2^63 - S (S < 0)          the part reaches -2^63, OVERFLOW is unchanged
+ACCUMULATE 1, part preset to -2^63 - 1 - S (S < 0)      the part wraps to 2^63 - 1 and OVERFLOW is set
 ACCUMULATE 0, any preset                                the entry is replaced, OVERFLOW is unchanged
 ======================================================  ======================================================================

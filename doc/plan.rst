@@ -159,7 +159,7 @@ Power grid
 Scan and spare cells
 --------------------
 
-- Every flip-flop is swapped to its scan twin by our own script after the floorplan, and the chains are stitched by location after global placement: 16 chains of 594 or 595 flip-flops. Each chain takes its clk_core flip-flops first and its clk_smp flip-flops last, because the scan ports are timed against clk_core: a chain that began on a clk_smp flip-flop made its scan input a crossing that carried the whole clk_core tree latency, and failed by 45 ps in run cts-1. Eleven DLLx1 lockup latches sit where a chain passes from clk_core to clk_smp flip-flops. No chain ends on a synchronizer's first stage.
+- Every flip-flop is swapped to its scan twin by our own script after the floorplan, and the chains are stitched by location after global placement: 16 chains of 605 or 606 flip-flops (route-4). Each chain takes its clk_core flip-flops first and its clk_smp flip-flops last, because the scan ports are timed against clk_core: a chain that began on a clk_smp flip-flop made its scan input a crossing that carried the whole clk_core tree latency, and failed by 45 ps in run cts-1. Nine DLLx1 lockup latches, clocked from the clk_core side, sit where a chain passes from clk_core to clk_smp flip-flops (route-4). No chain ends on a synchronizer's first stage.
 - Spare clusters stand on a grid of 33.4 x 33.0 um (8 by 5), so that no point of the core is more than 40 um from one along routes (33.6 um at most at placement). Each holds NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AOI22, OAI22, two inverters and a scan flip-flop on clk_core. Three more clusters of 30 gates sit by the lanes' accumulate enables and one of 12 gates and a flip-flop by the Gram adder. Together they take 0.7% of the cell area.
 
 Clock tree
