@@ -71,7 +71,7 @@ shift.sdc           scan shift: clk_core and clk_smp at 5 ns from the tester, cl
 interfaces.sdc      port budgets, driving cells and loads, read by both modes
 ==================  ==================================================================================
 
-The port budgets count from the mean arrival of each clock at the block's registers. interfaces.sdc takes that arrival from the procedure at_mean_arrival of the sign-off installation (/opt/signoff/sdc.tcl), which a chip-level tool must also load, or replace by the block's insertion delays (Clocks) as fixed latencies. The chip balances its own registers and the AXI master to the block's insertion delay (Clocks). shift.sdc holds the SE pin of every scan flip-flop (the kit's SDFH cells, found by cell name) at 1 and must be used as it is: holding the scan_en port, or a clock gate's SE pin, at 1 instead leaves every register behind a clock gate without a rising clock edge in OpenSTA, and so untimed in scan shift, since the kit's ICG cells pass the clock then only through an arc that OpenSTA takes for the falling edge. The same holds for a chip-level shift constraint that covers the block. Read on a netlist without scan flip-flops, such as the one from synthesis, shift.sdc holds nothing and times every flip-flop's D input. The layout flow itself uses flow.sdc and flow_shift.sdc, which are func.sdc and shift.sdc with scan_en left free and, in shift, untimed, so that both settings of every scan multiplexer and clock gate are repaired; they are not hand-off files.
+The port budgets count from the mean arrival of each clock at the block's registers. interfaces.sdc takes that arrival from the procedure at_mean_arrival of the sign-off installation (/opt/signoff/sdc.tcl), which a chip-level tool must also load, or replace by the block's insertion delays (Clocks) as fixed latencies. The chip balances its own registers and the AXI master to the block's insertion delay (Clocks). shift.sdc holds the SE pin of every scan flip-flop (the kit's SDFH cells, found by cell name) at 1 and must be used as it is: holding the scan_en port, or a clock gate's SE pin, at 1 instead leaves every register behind a clock gate without a rising clock edge in OpenSTA with the kit's Liberty, and so untimed in scan shift, since the kit's ICG cells then pass the clock only through an arc that OpenSTA takes for the falling edge (run shift-sta, the record Scan-shift timing). The same holds for a chip-level shift constraint that covers the block. Read on a netlist without scan flip-flops, such as the one from synthesis, shift.sdc holds nothing and times every flip-flop's D input. The layout flow itself uses flow.sdc and flow_shift.sdc, which are func.sdc and shift.sdc with scan_en left free and, in shift, untimed, so that both settings of every scan multiplexer and clock gate are repaired; they are not hand-off files.
 
 Hand-off views
 --------------

@@ -228,12 +228,12 @@ Open items:
 Routing and repair
 ------------------
 
-The flow times the layout with its own constraints: the functional clocks and budgets with scan_en left free. The resizer skips a net that is held constant, so only with scan_en free does it buffer the enable's 9,500 loads, the SE pins of the clock-gate copies made by the tree among them, and give the scan hops between flops of one clock their hold repair. Sign-off holds scan_en at 0 or 1 in its two modes.
+The flow times the layout with its own constraints: the functional clocks and budgets with scan_en left free. The resizer skips a net that is held constant, so only with scan_en free does it buffer the enable's 9,500 loads, the SE pins of the clock-gate copies made by the tree among them, and give the scan hops between flops of one clock their hold repair. Sign-off holds scan_en at 0 in the functional mode. In scan shift it holds the scan flip-flops' SE pins at 1 and times scan_en into the clock gates' SE pins, so that the constraint times every register with the kit's own Liberty too, where OpenSTA passes no rising edge through a clock gate whose SE is held at 1.
 
 - Scan stitching joins the chains to the scan ports after the port buffers are placed, so it gives each of the 32 scan ports a buffer of its own at the pin.
 - Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the usable tracks cut by half on M2, 30% on M3 and 25% above. Repair of slew, setup and hold then runs twice on the global routes, each round followed by legalization and an incremental route, because the first round times its new nets on placement estimates and lost up to 50 ps against the routed wires in runs route-1 and route-2.
 - Detailed routing writes the routed database and its extracted parasitics, taken as sign-off takes them (OpenRCX with the kit's rules and the platform's via resistances).
-- The ECO stage repairs the routed database on those parasitics. A first pass, in functional mode, repairs slew, setup (5 ps margin) and hold (5 ps). A second pass repairs hold in scan shift, where clk_smp and clk_core are one tester clock and their crossings get a hold check. It too leaves scan_en free, because OpenSTA passes no rising edge through a clock gate whose SE is held at 1: under the shift mode's case analysis clk_cfg loses the latency of its master up to the divider gate, and the registers behind the copied clock gates lose their clock. It loads the fast corner alone, as sign-off times one corner a session. New and resized cells are legalized with every other cell locked, and the touched nets get new global routes. One detailed route then finishes both passes, and it routes every net again from its global route. With the other nets' wires kept, the router analyses pin access only for the touched nets, and it stopped twice in its third iteration (DRT-1231) when it came to reroute an untouched net beside them. A full detailed route takes about as long as one over a few nets, since its first iterations sweep the whole die either way.
+- The ECO stage repairs the routed database on those parasitics. A first pass, in functional mode, repairs slew, setup (5 ps margin) and hold (5 ps). A second pass repairs hold in scan shift, where clk_smp and clk_core are one tester clock and their crossings get a hold check. It too leaves scan_en free, so that hold repair sees both settings of every scan multiplexer and clock gate, and scan_en itself untimed (flow_shift.sdc). Its port budgets count from the mean arrival taken with scan_en held at 1 while the shift constraints are read, as every released layout was repaired. It loads the fast corner alone, as sign-off times one corner a session. New and resized cells are legalized with every other cell locked, and the touched nets get new global routes. One detailed route then finishes both passes, and it routes every net again from its global route. With the other nets' wires kept, the router analyses pin access only for the touched nets, and it stopped twice in its third iteration (DRT-1231) when it came to reroute an untouched net beside them. A full detailed route takes about as long as one over a few nets, since its first iterations sweep the whole die either way.
 - Fill follows, with decaps first and each row filled in its own threshold voltage.
 
 Each pass writes what it added (cells added and resized, nets rerouted) to its report in the build folder.

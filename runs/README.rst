@@ -67,6 +67,12 @@ keys-2          49ce701   stage keys
 ci-compact      49ce701   CI
 compact-3       49ce701   sign-off, derivative  81,841       10,266     +22.9    0         -1.3   0       0
 compact-4       3809510   sign-off, derivative  81,872       10,269     +35.8    0         -1.3   0       0
+flow-sdc        bb428bc   constraints, probe
+grade-4         bb428bc   sign-off, grade       83,028       10,318     +15.5    0         +4.7   0       0
+shift-before    bb428bc   sign-off timing                                                  +4.7
+shift-sta       bb428bc   timing, probe                                                    +4.7
+ci-3            4cf579e   CI
+full-7          bb428bc   sign-off, A and B     84,778       10,458     +26.4    0         +0.7   0       0
 ==============  ========  ====================  ===========  =========  =======  ========  =====  ======  ===============
 
 Cells are standard cells without macros, taps and fill. Cell area is in um2. Synthesis slack is from ``flow/report_timing.tcl`` after slew repair, without wires. Commit 80b8a35 holds the RTL of these runs; the flow and the synthesis settings were not yet committed, and ``synth-2`` onwards ran with the full-adder mapping now in ``flow/synth.tcl``. place-3 adds the buffering of scan_en, whose 9,500 loads the func SDC's case analysis had hidden from repair, and is the committed flow. cts-1 ran on e7df069 with the clock tree scripts, which were not yet committed. From the clock tree on, clocks are propagated, each corner is timed in a session of its own, and Hold is the worst of SS and FF. place-4 is the placement with the new scan order, which CI repeats exactly. route-1 and route-2 give the flow's own figures after global routing (two corners in one session, global-route parasitics), and route-1 ran before the stage split and the clock net names of f5081e3 (marked ``-``). full-1 is one ``make signoff`` from a clean checkout: its WNS and Hold are the sign-off's worst over both modes and three corners on extracted parasitics, and DRC counts the router's markers and the deck's. eco-1 is the repair stage's functional pass on route-2's database, timed on the SPEF that sign-off extracted from it, before its detailed route stopped (``+``: a first form of the stage, before commit 5613e53). route-3 is the closure flow in the work tree with ``make signoff`` on its final database, and route-3b its repair stage redone with the shift pass of 9d76a90 on route-3's routed database, with sign-off's timing checks only; both rows give the sign-off's figures. cts-3 is the clock tree of commit 2f8bfa8 on route-3's placed database, with the flow's own figures. route-4 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 2f8bfa8, and route-4b the sign-off command again on route-4's final database with the pending list emptied (commit 047efbe); their figures are the sign-off's. revb-1 applies both respin changes to route-3b's final database (``+``: the ECO scripts of commit cd53567 before its flag fix); its figures are those of the respin's own reports and of an unfinished sign-off run. revb-2 applies both changes to route-4's final database with the respin's make targets (commits 3bd35a9 to 837d9e5, ECO scripts of cd53567), and its row gives the sign-off's figures for revision B (cells, area, WNS, hold and markers as revision A's, since no cell is added). equiv-probe runs the sign-off command's equivalence alone, version 1.6d, between revision A's and the flag's synthesised netlists. full-2 is one ``make signoff`` from a clean clone (commit 18e4ace, pulled to 0952ef7 before any sign-off run), which built both revisions from synthesis to GDS and ran the three configurations and the own checks; its row gives revision A's sign-off figures, which revision B shares. equiv-keep and equiv-copy run the command's equivalence alone on a stand-in configuration (revision A's synthesised netlist as the final netlist) against a resynthesised flag netlist: equiv-keep with the respin's synthesis keeping merge_term[3] as a register of its own (a setting tried and not committed, ``+``), equiv-copy with eco/copies.patch before it was committed (``+``). preview-1.1 runs the flag's and revision B's configurations in full on full-2's layout and ECO databases with the respin resynthesised from commit 14373d2's patches; its row gives revision B's figures. full-3 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 54676ce, which built both revisions, recorded the three configurations, wrote and read back both revisions' views, and was followed by ``--release`` on each configuration; its row gives revision A's sign-off figures. probe-seed1 and probe-seed2 run the sign-off command's mutants check alone on revision A with seeds 1 and 2 (``--only mutants --seed N``, a folder of their own) on release 1.1's bench; probe-seed1b and probe-seed2b repeat them with the registers run's staging check (``+``: the work tree just before commit 97dc4ff, with the same bench). full-4 is the first ``make signoff SIGNOFF_ARGS=--record`` of release 1.2's build inputs, in a clean clone of commit 97dc4ff; its revision A sign-off run and every build step are from that make, which stopped when the kernel's out-of-memory killer ended the flag's sign-off run (a ``--release`` run of revision A had been started beside it), and the flag's and revision B's sign-off targets were run again in the same clone and build folder (the record Release 1.2). Its row gives revision A's sign-off figures. full-5 is release 1.2's run: one uninterrupted ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 53c653a (the build inputs of commit 97dc4ff), then ``--release`` on each configuration; its row gives revision A's sign-off figures, equal to full-4's. signoff-j7 runs revision A's sign-off configuration alone at 7 cores on full-5's build, to measure a sign-off run's use of the machine. seeds-0, seeds-1 and grade-1.2 run the bench at bench seeds 1 to 8 and at the 1.2 GHz grade's clk_core period, and probe-seed2c repeats seed 2's mutants on the bench of release 1.2.1 (the record Release 1.2.1). full-6 is release 1.2.1's run: one uninterrupted ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 3b7cded, whose sign-off runs go one at a time beside the ECO routes within the machine's cores, then ``--release`` on each configuration in turn; its row gives revision A's sign-off figures, equal to full-5's.
@@ -74,6 +80,8 @@ Cells are standard cells without macros, taps and fill. Cell area is in um2. Syn
 The rows from grade-function on are the 1.2 GHz grade's (the record The 1.2 GHz grade), at its period of 833.333 ps. grade-function and grade-early are the sign-off command's function and early checks on the grade's RTL copy and synthesized netlist. grade-1 is the grade's flow in the work tree up to global routing, with the flow's own figures (``+``: settings of the next commit, no restitch). hold-spread, clock-layers and restitch-a measure on full-6's build of revision A; restitch-1200 runs the restitch on a copy of grade-1's tree stage, and its hold is the stage report's, with the trunk estimated on M5. grade-mutants runs the function checks with mutants on the grade's RTL copy. record-a runs partial sign-off runs with the record check on full-6's build of revision A, the flag and revision B, and its row gives revision A's figures. ci-1200 and ci-2 are CI in a clean clone. grade-2 is the first ``make signoff-1200 SIGNOFF_ARGS=--record`` from a clean clone, which failed on crossings alone, and grade-3 the release run of commit a2b7e80; their rows give the sign-off's figures for the grade.
 
 The rows from compact-func on are the compact derivative's (the record The compact derivative), at revision A's period. compact-1 is the derivative's flow in the work tree to GDS with a sign-off run on its final database; its row gives the sign-off's figures, whose hold is the scan output miss that commit 49ce701 mends. keys-1 and keys-2 compare every stage key of revision A, the flag, revision B and the grade with their release builds. record-c runs partial sign-off runs with the record check on the release builds of revision A, the flag, revision B and the grade, and its row gives revision A's figures. probe-tap45 and probe-fanout try a tap pitch of 45 um and a fanout limit of 24 up to global route, with the flow's own figures after its repair. compact-2 is a clean make of commit 8fdcabc, stopped after the detailed route. compact-3 is the first clean ``make signoff-compact SIGNOFF_ARGS=--record``, which failed on one slew and one hold miss, and compact-4 the release run of commit 3809510; their rows give the sign-off's figures.
+
+The rows from flow-sdc on time scan shift with every register clocked (the record Scan-shift timing). flow-sdc compares the repair stage's shift constraints before and after commit bb428bc on full-7's placed database. grade-4 and full-7 are clean ``make signoff-1200`` and ``make signoff`` runs with ``--record`` of commit bb428bc; full-7's flag ECO route was killed for memory and the rest of its make resumed in the same clone. shift-before runs the sign-off's slack check with release 1.3's shift constraint on grade-4's final database, and shift-sta times grade-4's database in OpenSTA with the kit's own Liberty and each shift constraint; their hold is the shift mode's at FF. Their rows give the sign-off's figures.
 
 The RTL was frozen at commit 80b8a35 and has changed once since, at commit 3079c46, for a report line. The worst setup paths of route-2 (-55.3 ps at 21 endpoints) and full-1 (-66.8 ps at 83, func, SS) started at ``u_store.gen_channel[0].u_channel.merge_hi_reg`` and ``select_b[8]_reg``. Each was one register that drove the multiplexers of both basis store channels, 87 um apart, through a buffer tree (``place8673/Y (BUFx6f_ASAP7_75t_R)``, 49 loads, 224.6 ps). Each channel now has its own copies of the merge and operand selects, each copy a slice of the word (the plan, Store control copies), and route-3 is the first run on that RTL. Any further RTL change needs a reason from a report, a review or a failing test. Releases 1.1 and 1.2 leave rtl/ unchanged.
 
@@ -94,6 +102,7 @@ Records
 - Release 1.3: the 1.2 GHz grade's release (grade-3), and release 1.2.1's runs.
 - The 1.2 GHz grade: the grade's settings, the hold margin, the clock layers, the restitch and its release run (grade-1 to grade-3).
 - The compact derivative: floorplan, tree stage, worst paths, IR drop and repair margins of the derivative, the released levels' stage keys and record checks, and its release run (compact-1 to compact-4).
+- Scan-shift timing: the shift constraint that clocks every register, sign-off's shift mode before and after it, the constraint in OpenSTA with the kit's Liberty, and the runs that signed off A, the flag, B and the grade with it (flow-sdc, grade-4, shift-before, shift-sta, full-7).
 - Surviving mutants: every survivor of the default draw in the three configurations (full-3, full-4, full-5) and of the probe draws (probe-seed1, probe-seed2, probe-seed1b, probe-seed2b), each with the check that catches it or the reason why no output can change.
 
 CI and build times
@@ -104,6 +113,7 @@ CI and build times
 ========  =======  ==================================================
 Commit    Minutes  Machine
 ========  =======  ==================================================
+4cf579e   23.0     beside the flows of grade-4 and full-7 (8 threads each)
 49ce701   12.1     beside the flow of compact-3 (8 threads)
 ef29c06   13.5     alone
 5136e3a   12       beside the flow of grade-3 (8 threads)

@@ -6,17 +6,17 @@ Revision B (`norris_dpda_revb`) is a metal-only respin on revision A's frozen da
 
 ![Routed layout, run route-4](runs/routed.png)
 
-Revision A as routed in route-4 and rebuilt by full-2 to full-6, with capture register files in the west band, the basis store channels along the south edge and the Gram store at the east edge.
+Revision A as routed in route-4 and rebuilt by full-2 to full-7, with capture register files in the west band, the basis store channels along the south edge and the Gram store at the east edge.
 
 ## Targets
 
-Revision A's figures are from full-3 (commit 54676ce), which full-4 to full-6 repeated to the last digit. The respin keeps them.
+Revision A's figures are from full-3 (commit 54676ce), which full-4 to full-7 repeated to the last digit. The respin keeps them. full-7 and grade-4 (commit bb428bc) time scan shift with every register clocked (the record Scan-shift timing).
 
 | Target | Revision A and respin | 1.2 GHz grade | Compact derivative |
 |---|---|---|---|
 | Capture, at most 43,000 cycles | 42,571 (full-3) | 42,571, 35,476 ns of 35,834 (grade-3) | 42,571 (compact-4) |
 | clk_core period, setup slack at SS | 941.176 ps, +26.4 ps (full-3) | 833.333 ps, +15.5 ps (grade-3) | 941.176 ps, +35.8 ps (compact-4) |
-| Hold, worst corner | +0.7 ps at FF (full-3) | +4.7 ps at FF (grade-3) | -1.3 ps at FF, a miss (compact-4) |
+| Hold, worst corner | +0.7 ps at FF, func and shift (full-7) | +4.7 ps at FF, func and shift (grade-4) | -1.3 ps at FF, a miss (compact-4, shift as before bb428bc) |
 | Insertion at most 350 ps, skew at most 80 ps | 310.3 ps, 48.0 ps at SS (full-3) | 301.4 ps, 52.0 ps at SS (grade-3) | 324.5 ps, 64.8 ps at SS (compact-4) |
 | Clock-pin slew, at most 60 ps at TT | 29.3 ps (full-3) | 35.4 ps (grade-3) | 28.1 ps (compact-4) |
 | SLVT, at most 32% of cells | 0.92%, all in the clock tree (full-3) | 3.07% (grade-3) | 1.13% (compact-4) |
@@ -33,6 +33,7 @@ Revision A has 66% more cells than the estimate, which counted gate equivalents,
 ## Releases
 
 - Release 1.4 (the compact derivative) is not made: its clean make compact-4 (commit 3809510) misses hold by 1.3 ps at FF (the record The compact derivative).
+- Commit bb428bc changes only the shift constraints and sign-off configurations of releases 1.2.1 and 1.3, whose layouts full-7 and grade-4 rebuilt unchanged and signed off with them; it is no release.
 - Release 1.3 (the grade) is commit a2b7e80, run grade-3, and release 1.2.1 (A, the flag and B) commit 3b7cded, run full-6 (the record Release 1.3). Older releases are in the record Release 1.2.
 
 ## Open items
@@ -41,21 +42,21 @@ Revision A has 66% more cells than the estimate, which counted gate equivalents,
 - The timing models relate the AXI4-Lite, irq and rst_cfg_n arcs to clk_core, so a chip-level run needs a multicycle of 2 on those ports (the integration notes, Hand-off views).
 - Hold at FF has 0.7 ps to spare in revision A and 4.7 ps in the grade. The repair stage picks its mean-arrival registers before reading parasitics (4.2 ps off in compact-1) and ignores its own last report.
 - The respin, the grade and the derivative sit at the mutants bar of 26 of 30; each survivor changes no output (the record Norris-DPDA surviving mutants).
-- Two respin sign-off runs side by side need more than the machine's 47 GB (full-4).
+- Two respin sign-off runs side by side need more than the machine's 47 GB (full-4), as do two sign-off runs beside an ECO route and a third timing run (full-7).
+- The derivative's configuration has the new shift constraint, but no run has used it.
 - Bench draws inside forked branches follow +seed and the clock periods; `test=reset_random`'s transfers were not counted by kind.
 - Revision A's trunk is routed 86% on M4 and M5 (route-4) against an M6 and M7 estimate; the grade and the derivative route it from M6.
 - The grade's restitch partly undoes its tree stage's hold repair (3,418 buffers removed, 1,746 added); the derivative orders chains before it.
-- The derivative's worst setup paths start at single control registers of all three lanes or taps, an RTL cause; a fanout limit did not help (probe-fanout).
 - The derivative's VSS drop peaks at the top capture pair, north of the last VSS bump row (2.75%, compact-4).
 - Revision A's tree stage would stop on a name clash if its divider tap's tree needed a branch level, as the derivative's does (compact-1).
 - flow/picture.py fails through SystemExit, which KLayout ends with status 0, so a missing layer would pass unseen.
 - The rtl check compares 16 points (lane multiplier rows) on 20,000 random cycles, not by proof. equiv passes in full.
 - After a failed respin report step the next call routes from the start, though the routed database is kept.
-- CI took 12.1 minutes at commit 49ce701 beside the derivative's flow (ci-compact), under its aim of 20.
+- CI took 23.0 minutes at commit 4cf579e beside two flows (ci-3), over its aim of 20.
 
 ## Tools
 
-The project needs `signoff`, Yosys with its slang reader, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and flock, with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only SIGNOFF PASS from `signoff` counts as signed off. runs/signoff.csv is committed as `signoff run --record` wrote it (full-3, and grade-3 for the grade; the derivative has no row yet).
+The project needs `signoff`, Yosys with its slang reader, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and flock, with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only SIGNOFF PASS from `signoff` counts as signed off. runs/signoff.csv is committed as `signoff run --record` wrote it (full-7, and grade-4 for the grade; the derivative has no row yet).
 
 ## Test
 
